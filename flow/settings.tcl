@@ -52,6 +52,15 @@ set east_tap_x [expr {$die_width - $tile_width / 2}]
 set trunk_length [expr {($trunk_y - $leg_tap_y) + ($east_tap_x - $leg_tap_x)}]
 set clk_core_x [snap [expr {$leg_tap_x + $trunk_length / 2 - ($trunk_y - $leg_tap_y)}] $site_width]
 
+# Power grid
+# The M5 straps stand in VDD/VSS pairs (0.12 um wide, 0.072 um apart) every 5.4 um from this
+# offset to the core's west edge. In full-1, with an offset of 0.300, the pair lay across the pin
+# columns of port 0's and port 6's SRAMs, and the router left about 1,600 shorts and spacing
+# faults there. With 3.228 every SRAM's pin column lies 0.46 um or more from a pair;
+# scripts/check_floorplan.tcl holds each to m5_strap_clearance.
+set m5_strap_offset 3.228
+set m5_strap_clearance 0.3
+
 # Routing
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set min_signal_layer M2

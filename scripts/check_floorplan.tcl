@@ -135,8 +135,50 @@ foreach {inst rect} $macro_boxes {
   }
 }
 
-# Pins: edge, and order along it
 set tech [[ord::get_db] getTech]
+# SRAM pin columns clear of the M5 straps: a strap over the column leaves the router no way
+# up from the pins (shorts to the strap in full-1)
+set m5 [$tech findLayer M5]
+set m5_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5} {
+        lappend m5_straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+if {[llength $m5_straps] == 0} {
+  fail "no M5 straps in the database"
+}
+foreach {inst rect} $macro_boxes {
+  set columns {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    dict set columns [format %.3f [um [$box xMin]]] [um [$box xMax]]
+  }
+  if {[dict size $columns] == 0} {
+    fail "[$inst getName] has no signal pins"
+  }
+  lassign $rect mx0 my0 mx1 my1
+  set nearest 1e9
+  dict for {x0 x1} $columns {
+    foreach strap $m5_straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sy1 <= $my0 || $sy0 >= $my1} continue
+      set gap [expr {max($sx0 - $x1, $x0 - $sx1)}]
+      set nearest [expr {min($nearest, $gap)}]
+    }
+  }
+  puts [format "pin column of %-42s %.3f um from an M5 strap" [$inst getName] $nearest]
+  if {$nearest < $m5_strap_clearance} {
+    fail [format "pin column of %s is %.3f um from an M5 strap, %.3f needed" [$inst getName] $nearest $m5_strap_clearance]
+  }
+}
+
+# Pins: edge, and order along it
 proc pin_place {name} {
   global block
   set bterm [$block findBTerm $name]
