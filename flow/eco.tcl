@@ -20,10 +20,40 @@ report_worst_slack -min >> $report_file
 report_checks -path_delay min -group_path_count 30 -format end >> $report_file
 
 # Setup misses on the extracted wires take a faster threshold voltage only: the cells of the
-# three flavours share their layout, so no wire moves.
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -sequence "vt_swap" -skip_last_gasp
+# three flavours share their layout, so no wire moves. repair_timing -sequence vt_swap crashed
+# here (signal 11 in repairSetup, full-1), so the swap is done by this loop: each round takes
+# the cells that drive a pin on a failing path, RVT to LVT and LVT to SLVT.
+proc faster_flavour {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavour]} {
+    return [expr {$flavour eq "R" ? "${base}L" : "${base}SL"}]
+  }
+  return ""
 }
+set swapped 0
+for {set round 0} {$round < 6 && [sta::worst_slack -max] < 0} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] || [string match fakeram* $master]} continue
+      set faster [faster_flavour $master]
+      if {$faster ne "" && ![dict exists $cells $name]} {
+        dict set cells $name $faster
+      }
+    }
+  }
+  if {[dict size $cells] == 0} break
+  dict for {name faster} $cells {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+  }
+  puts [format "eco: round %d, %d cells to a faster flavour, setup %.2f ps" $round [dict size $cells] [sta::worst_slack -max]]
+}
+puts "eco: $swapped flavour swaps, setup [format %.2f [sta::worst_slack -max]] ps, hold [format %.2f [sta::worst_slack -min]] ps"
 
 # A delay cell gives about 50 ps at FF and 75 ps at SS. A pin takes at most as many as its
 # setup slack at SS allows, with a third kept back.
