@@ -168,12 +168,14 @@ include mk/ci.mk
 # Sign-off of the final database, then our own checks for what sign-off does not measure.
 # Every part runs, and the target fails if any of them fails. Outside CI: hours.
 SIGNOFF_FULL_OUT ?= build/signoff/full
+# --record writes the run's figures to runs/signoff.csv (commit it afterwards)
+SIGNOFF_ARGS ?=
 FINAL_DB := $(FLOW_OUT)/results/6_final.odb
 .PHONY: signoff own-checks
 signoff: $(FLOW_OUT)/results/6_final.gds
 	mkdir -p $(LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_FULL_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory selftest-clock || status=1; \
 	exit $$status
