@@ -62,9 +62,12 @@ set delay_fast 50.0
 set delay_slow 75.0
 set hold_target 5.0
 set edits {}
+# Endpoints and slacks are read out first: a setup query in between invalidates the hold paths.
+set misses {}
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  set slack [get_property $path slack]
+  lappend misses [get_property $path endpoint] [get_property $path slack]
+}
+foreach {pin slack} $misses {
   set count [expr {int(ceil(($hold_target - $slack) / $delay_fast))}]
   set setup_slack [get_property $pin slack_max]
   set allowed [expr {int(floor($setup_slack / $delay_slow / 1.5))}]
@@ -74,7 +77,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
     set count $allowed
   }
   if {$count > 0} {
-    lappend edits $name $count
+    lappend edits $pin $count
   }
 }
 puts "eco: [expr {[llength $edits] / 2}] pins to delay"
@@ -97,16 +100,17 @@ remove_fillers
 global_route -start_incremental
 set touched {}
 set edit_count 0
-foreach {name count} $edits {
-  set iterm [$block findITerm $name]
+# Pins are kept as timer objects: a flat name with escaped brackets does not survive a lookup.
+foreach {pin count} $edits {
+  set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
-    set net [[$block findITerm $name] getNet]
+    set net [$iterm getNet]
     lappend touched [$net getName]
-    insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
       -buffer_name eco_hold_$edit_count -net_name eco_hold_${edit_count}_net
-    lappend touched eco_hold_${edit_count}_net
+    lappend touched [[$iterm getNet] getName]
     incr edit_count
   }
 }
