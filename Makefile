@@ -120,8 +120,8 @@ $(FLOW_OUT)/5_2_route.odb: $(STAMPS)/detail_route.sha
 
 route: $(FLOW_OUT)/5_2_route.odb
 
-# Hold ECO on the routed database
-$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/parasitics.tcl $(STAGE_COMMON)))
+# Timing ECO on the routed database (flavour swaps only)
+$(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/parasitics.tcl flow/extract.tcl $(STAGE_COMMON)))
 $(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco)
 
