@@ -31,26 +31,38 @@ proc faster_flavour {master_name} {
   }
   return ""
 }
-set swapped 0
-for {set round 0} {$round < 6 && [sta::worst_slack -max] < 0} {incr round} {
+proc slower_flavour {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
+    return [expr {$flavour eq "SL" ? "${base}L" : "${base}R"}]
+  }
+  return ""
+}
+# The cells that drive a pin on a failing path, each with that output pin, its master and the
+# master that flavour_proc names. They are collected before any is changed, since a changed
+# netlist invalidates the path objects.
+proc cells_on_failing_paths {path_delay flavour_proc} {
   set cells {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $path_delay -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
       set master [get_property $cell ref_name]
       if {[string match ICG* $master] || [string match fakeram* $master]} continue
-      set faster [faster_flavour $master]
-      if {$faster ne "" && ![dict exists $cells $name]} {
-        dict set cells $name $faster
+      set other [$flavour_proc $master]
+      if {$other ne "" && ![dict exists $cells [get_full_name $cell]]} {
+        dict set cells [get_full_name $cell] [list $pin $master $other]
       }
     }
   }
+  return $cells
+}
+set swapped 0
+for {set round 0} {$round < 6 && [sta::worst_slack -max] < 0} {incr round} {
+  set cells [cells_on_failing_paths max faster_flavour]
   if {[dict size $cells] == 0} break
-  dict for {name faster} $cells {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+  dict for {name entry} $cells {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $entry 2]] 0]
     incr swapped
   }
   puts [format "eco: round %d, %d cells to a faster flavour, setup %.2f ps" $round [dict size $cells] [sta::worst_slack -max]]
@@ -59,29 +71,10 @@ puts "eco: $swapped flavour swaps, setup [format %.2f [sta::worst_slack -max]] p
 
 # Hold: the cells that drive a pin on a failing hold path take a slower flavour (SLVT to LVT to
 # RVT) if their output has setup slack to spare. A round whose swaps break setup is undone.
-proc slower_flavour {master_name} {
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
-    return [expr {$flavour eq "SL" ? "${base}L" : "${base}R"}]
-  }
-  return ""
-}
 set setup_spare 40.0
 set slowed 0
 for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {
-  set cells {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[string match ICG* $master] || [string match fakeram* $master]} continue
-      set slower [slower_flavour $master]
-      if {$slower ne ""} {
-        dict set cells [get_full_name $cell] [list $pin $master $slower]
-      }
-    }
-  }
+  set cells [cells_on_failing_paths min slower_flavour]
   set swaps {}
   dict for {name entry} $cells {
     lassign $entry pin master slower
