@@ -186,11 +186,12 @@ own-checks: $(FLOW_OUT)/results/6_final.odb
 	spef=$$(ls $(SIGNOFF_FULL_OUT)/parasitics/*SS*.spef 2>/dev/null | head -1); \
 	scripts/scan_shift.sh $(FINAL_DB) 2>&1 | tee $(LOGS)/scan_shift.log || status=1; \
 	scripts/xcheck_netlist.sh $(FINAL_DB) 2>&1 | tee $(LOGS)/xcheck_netlist.log || status=1; \
-	FLOW_DIR=$(FLOW_OUT) TRUNK_DB=results/6_final.odb $(OPENROAD) -exit -no_init -threads 4 scripts/trunk_report.tcl \
+	FLOW_DIR=$(FLOW_OUT) TRUNK_DB=results/6_final.odb TRUNK_SPEF_DIR=$(SIGNOFF_FULL_OUT)/parasitics \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/trunk_report.tcl \
 	  2>&1 | tee $(LOGS)/trunk_report.log || status=1; \
 	env FLOW_DIR=$(FLOW_OUT) CHECK_DB=$(FINAL_DB) $${spef:+CHECK_SPEF=$$spef} $(OPENROAD) -exit -no_init -threads 2 \
 	  scripts/clock_checks.tcl 2>&1 | tee $(LOGS)/clock_checks.log || status=1; \
-	FLOW_DIR=$(FLOW_OUT) $(OPENROAD) -exit -no_init -threads 4 scripts/check_floorplan.tcl \
+	FLOW_DIR=$(FLOW_OUT) CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 4 scripts/check_floorplan.tcl \
 	  2>&1 | tee $(LOGS)/check_floorplan_final.log || status=1; \
 	scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; \

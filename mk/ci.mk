@@ -51,4 +51,7 @@ selftest-clock: $(FLOW_OUT)/4_2_cts_repair.odb
 	! FLOW_DIR=$(FLOW_OUT) CHECK_DB=$(FLOW_OUT)/selftest/cut_enable.odb CHECK_CORNER=SS \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/clock_checks.tcl > $(LOGS)/selftest_clock_enable.log 2>&1
 	grep -q "^FAIL SS enable port3: .*no setup path into ENA" $(LOGS)/selftest_clock_enable.log
+	! FLOW_DIR=$(FLOW_OUT) TRUNK_DB=4_2_cts_repair.odb TRUNK_SPEF_DIR=$(FLOW_OUT)/selftest/no_parasitics \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/trunk_report.tcl > $(LOGS)/selftest_trunk_spef.log 2>&1
+	grep -q "no parasitics .*SS.spef" $(LOGS)/selftest_trunk_spef.log
 	@echo "selftest-clock: the clock checks failed on their bad inputs"

@@ -31,6 +31,9 @@ full-1    clean checkout, make signoff, committed SRAM placement         placed 
 full-1    tree and repair, fixed cells freed for legalization            tree       -5.6 ps   -20.3 ps   -135.1 ps  \-        \-      \-
 full-1    global route and repair                                        global rt  +1.9 ps   0          +1.4 ps    0         \-      \-
 full-1    detailed route, stopped after iteration 7 (DRT-0206)           detail rt  \-        \-         \-         \-        1,708   \-
+full-1    detailed route, iterations 0 to 6                              detail rt  -28.8 ps  -47.1 ps   -20.0 ps   \-        1,733   \-
+full-1    routed-database ECO, flavour swaps (83 faster, 35 slower)      final      +1.9 ps   0          -2.6 ps    \-        1,733   \-
+full-1    sign-off's own extraction and port budgets, both modes         signoff    -16.1 ps  -70.6 ps   -2.6 ps    \-        3       \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the
@@ -46,7 +49,11 @@ moved off the M5 tracks, which stopped at DRT-0206 on port 0's SRAM, and route-2
 the rerun with the SRAMs also moved onto the M4 tracks. The DRC column gives the router's violations: for route-1 its progress count
 at the end of the first iteration (route-2 had 24,103 there, and 36,570 in the
 iteration's summary), for route-2 the summary after its second iteration.
-route-2 had not finished.
+route-2 had not finished. For full-1's routed rows it is the router's count
+after iteration 6; for its sign-off row the judged markers of sign-off's DRC,
+which ran on 141 of the die's 703 windows (``full-1.rst``). full-1's setup
+and hold at the detailed route are the ECO stage's extraction before its
+swaps.
 
 place-3 placed 116,915 cells (taps aside) at 54.1% over the L; its fifteen
 violating endpoints are all in the drop counters of the register block, the

@@ -41,7 +41,13 @@ cts_repair     893     2.7       scan_en tree 550 leaf and 26 branch buffers; 9,
                                  buffers; setup -5.6 ps, hold -135.1 ps (RSZ-0064)
 global_route   2,585   4.1       no overflow; after repair setup +1.9 ps, hold +1.4 ps
 detail_route   5,850   22.0      stopped: DRT-0206 after iteration 7 (below)
-detail_route   \-      \-        running when this record was written: iterations 0 to 6
+detail_route   6,414   21.9      iterations 0 to 6; 1,733 violations left (below)
+eco            532     4.0       stopped: signal 11 in repair_timing (below)
+eco            523     3.7       stopped: signal 11 in a path query (below)
+eco            \-      \-        stopped by hand: 2.5 million violations in the incremental route
+eco            461     3.5       flavour swaps only: setup +1.95 ps, hold -2.55 ps
+final          758     4.3       setup +1.95 ps, hold -2.55 ps on the extracted wires
+gds            48      1.1       SRAMs as empty cells
 =============  ======  ========  =============================================================
 
 cts_repair, first attempt
@@ -141,3 +147,133 @@ judge; their kinds and places are in the router's report once the run ends.
 
 The stage's log was overwritten when ``make`` started the stage again; the
 figures above are from the make output that the run wrote beside it.
+
+Detailed route, second pass
+---------------------------
+
+With ``-droute_end_iter 6`` the stage ran iterations 0 to 6 (6,414 s, 21.9
+GB) with the same counts as the first pass, 1,733 violations after iteration
+6, and wrote its database. ``scripts/route_drc_summary.py`` sorts the
+router's report (``full-1_route_drc.txt``)::
+
+  Rect Only M4 784, Short M4 273, Short M5 265, Cut Short V4 196,
+  Metal Spacing M4 186, and 29 others
+  within 2 um of port 0's SRAM 811, of port 6's 803, of the other eight
+  0 to 23 each, elsewhere 0
+
+Port 0's and port 6's SRAMs are the two whose pin columns lie under an M5
+strap pair (VDD at x 17.71 to 17.83 um over port 0's column at 17.78, VSS at
+303.72 to 303.84 over port 6's at 303.76): the vias up from the pins short
+to the straps, and the router's patches there break the M4 rules. The other
+SRAMs' 0 to 23 are mostly shorts of 5 nm between a pin's wire and the
+macro's M4 obstruction, which covers its pins, and spacing and end-of-line
+faults to the macro's own M4 supply stripes; a few lie on M5 and M6. Since 5b2769a the M5 straps start 3.228 um from the core's
+west edge (0.300 before), which leaves every pin column 0.46 um or more from
+a pair, and ``scripts/check_floorplan.tcl`` holds each column 0.3 um clear;
+on full-1's placed database it fails with -0.056 and -0.064 um for ports 0
+and 6. full-1 keeps its old grid: its record is of the floorplan it routed.
+
+ECO on the routed database
+--------------------------
+
+Extraction of the routed database gave setup -28.82 ps (22 endpoints, SS)
+and hold -19.97 ps (FF, 16 endpoints, all in port 7: the queue's
+``input_entry`` registers and one ``reg_rdata`` bit, behind the remote
+branch of its tree). Four attempts:
+
+1. ``repair_timing -setup -sequence vt_swap`` stopped with signal 11 in
+   repairSetup.
+2. An own loop of flavour swaps met setup (+1.95 ps, 83 cells one flavour
+   faster); the stage then stopped with signal 11 in a path query, since it
+   read a pin's setup slack while it walked the hold paths.
+3. With that mended, 16 delay cells went in, and the incremental detailed
+   route reported 1.5 million violations at 30% of its first iteration and
+   2.5 million at 50%; it was stopped. Its cause is not known; the
+   extraction in the same session had dropped the router's patches before
+   the edits, which may be part of it.
+4. The stage now changes no wire: extraction runs in a child session
+   (``flow/extract.tcl``), setup misses take faster flavours and hold misses
+   slower ones where the output has 40 ps of setup to spare. 83 cells went
+   faster and 35 slower: setup +1.95 ps, hold -2.55 ps at
+   ``g_port[7].u_port.u_registers.reg_rdata[11]`` (FF), the last endpoint
+   whose path has no cell left to slow.
+
+The final stage's own extraction gives the same figures at both corners.
+The routed layout is ``img/routed.png``.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran ``signoff run
+signoff/eqs.toml`` on the final database, both modes and every corner (3,350 s
+for the slowest check), and wrote ``runs/signoff.csv``. Its output is in
+``full-1_signoff.txt`` and its worst paths in ``full-1_worst_paths.txt``. The
+verdict is SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, parasitics,
+slack, clocks and electrical fail. The run read the pending list of its
+checkout, which did not yet hold these misses; each is now a row of
+``signoff/pending``.
+
+- Pass: design, size, placement, structure, grid, bench, crossings, coverage,
+  equiv, corners, gatesim, rtl, power (45.1 mW at SS on the workload, 100%
+  of pins annotated), macros, ir (VDD 1.74%, VSS 1.43% at the 84 feed
+  points), mutants, exceptions, constrained, sdc, goals.
+- routing: the router's 1,733 violations (above), 267 shorts and one open,
+  ``g_port[6].u_port.ram_read_data[0]`` from port 6's SRAM pin under the VSS
+  strap.
+- lvs: 3 shorts (VSS with three of port 6's SRAM nets, VDD with three nets
+  at port 4's ``wd_in`` column, two of port 4's read-data nets) and the same
+  open; parasitics: the same net at SS, TT and FF.
+- drc: 2 M6 bends at port 5's pin column and a V4 spacing fault at port 7's,
+  judged on 141 of the die's 703 windows; the windows over port 0's and port
+  6's columns were not among them.
+- slack: setup -16.1 ps at SS (9 endpoints): ``tx_ready[0]`` into port 0's
+  read pointer, through an input buffer that hold repair made a delay cell
+  (HB3xp67, 205 ps slew). Hold -2.55 ps at FF (4 endpoints) in port 7, in
+  both modes.
+- clocks: port registers' clock arrival up to 154.3 ps from the mean at SS
+  (at most 62.5; 372 of 4,878 over at SS, 3 at TT and FF), and 4 clock pins
+  over 60 ps of slew at TT (142.7 ps): port 7's output registers on the
+  remote branch of its tree.
+- electrical: 32 pins over 0.32 ns of slew at SS (worst 0.384 ns); five scan
+  ports meet logic without a buffer, since the chains are stitched to the
+  ports after the ports are buffered.
+
+The record check is N/A in this run (it wrote the figures); later runs are
+compared with them.
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks on the final database; their
+verdict was FAIL. Afterwards ``scripts/trunk_report.tcl`` was given
+sign-off's extracted wires (``TRUNK_SPEF_DIR``), ``scripts/clock_checks.tcl``
+was made to count only loaded nets among the drivers without parasitics, and
+``scripts/check_floorplan.tcl`` was pointed at the final database with fill
+and decap cells left out of utilization; those three were run again by hand
+on full-1's final database with the committed scripts. The figures:
+
+- Scan shift (``scripts/scan_shift.sh``): 12 of 12 chains pass, 21,379 of
+  21,379 scan flops on chains. Pass.
+- Four-state run of the final netlist (``scripts/xcheck_netlist.sh``) and of
+  the RTL (``scripts/xcheck.sh``): no control output unknown after reset.
+  Pass.
+- Trunk report with extracted wires (``full-1_trunk.txt``): clk_core 593.9 /
+  273.3 ps at SS and 420.9 / 199.4 ps at FF, against 350 / 80 ps (fail);
+  clk_ptp 134.8 / 4.1 and clk_cfg 143.4 / 7.2 ps at SS; gated share 86.9%.
+  Port 7's latest register is 406 ps below its gate, and port 1's spread
+  grows to 162.9 ps on the extracted wires (107.6 ps on estimates).
+- Clock checks with sign-off's SS SPEF: SLVT share 9.2% of cells (8.7% of
+  area); time-bus skew 125.6 ps at SS and 52.2 ps at FF; every regional
+  gate's enable met, setup at least +736.2 ps (SS, port 1) and hold at least
+  +163.4 ps (FF, port 2). Fail on annotation: one partly annotated driver,
+  port 6's SRAM pin ``rd_out[0]``, the open that sign-off reports.
+- Floorplan check on the final database: utilization over the L 59.3%
+  (25,705 of 43,374 um2; 54.1% at placement), port 7 34.3% to port 4 70.1%,
+  shared 54.3%; fail on the pin columns of port 0's and port 6's SRAMs
+  (-0.056 and -0.064 um from an M5 strap), which is full-1's grid.
+- ``make selftest-clock``: the clock checks fail on their bad inputs. The
+  trunk report's fail on a missing SPEF folder was run by hand (``no
+  parasitics /nonexistent/SS.spef``) and is in ``selftest-clock`` since.
+
+The own misses are rows of ``signoff/pending`` without a colon
+(``clock_insertion_skew``, ``sram_pin_columns``, ``routed_annotation``).

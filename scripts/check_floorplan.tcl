@@ -1,4 +1,4 @@
-# Holds the placed database and the flow's settings to the floorplan and scan targets.
+# Holds the placed (or final) database and the flow's settings to the floorplan and scan targets.
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl
 # FLOW_DIR (default build/flow), CHECK_DB (default 3_3_place.odb there) and CHECK_SETTINGS
 # (default flow/settings.tcl) select the inputs. Any failure, or anything unreadable, exits non-zero.
@@ -66,8 +66,10 @@ set macro_boxes {}
 foreach name [array names region] {
   set used($name) 0.0
 }
+# Filler and decap cells, which the flow adds before detailed routing, are not logic
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set box [$inst getBBox]
   set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]

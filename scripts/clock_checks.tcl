@@ -119,17 +119,42 @@ sta::find_timing
 puts ""
 puts "$corner, func mode, propagated clocks, $parasitics ($database)"
 
-# A SPEF of another database would leave nets on ideal wires.
+# A SPEF of another database would leave nets on ideal wires. A driver whose net has no load
+# has no wire and so no parasitics (kept nets, unread SRAM outputs): only loaded nets count.
 if {$spef ne ""} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> \
-          unannotated partial]} {
-    error "clock_checks: cannot read the annotation report: $annotation"
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+          unannotated listed partial]} {
+    error "clock_checks: cannot read the annotation report: [string range $annotation 0 200]"
   }
-  verdict [expr {$unannotated == 0 && $partial == 0}] \
-    "$corner parasitics: $unannotated drivers without parasitics, $partial partly annotated"
+  set loaded 0
+  set unloaded 0
+  foreach name [split [string trim $listed] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "clock_checks: unannotated driver $name is neither a pin nor a port"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [$iterm getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr loaded
+    } else {
+      incr unloaded
+    }
+  }
+  if {$loaded + $unloaded != $unannotated} {
+    error "clock_checks: $unannotated unannotated drivers reported, [expr {$loaded + $unloaded}] read"
+  }
+  verdict [expr {$loaded == 0 && $partial == 0}] \
+    "$corner parasitics: $loaded loaded drivers without parasitics, $partial partly annotated ($unloaded drivers without a load)"
 }
 
 proc pin_of {inst pin_name} {

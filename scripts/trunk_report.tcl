@@ -1,6 +1,8 @@
 # Insertion delay and skew of the clock trunk and its regions, at SS and FF
 # Run from the repository root: openroad -exit -no_init scripts/trunk_report.tcl
 # FLOW_DIR names the flow folder (build/flow) and TRUNK_DB the database (4_1_cts.odb).
+# TRUNK_SPEF_DIR, if set, names a folder with SS.spef and FF.spef (sign-off's parasitics) that
+# a routed database is timed with; without it the wires are estimated from placement.
 # Each corner is timed in a session of its own, as sign-off does, so the first session only
 # starts one per corner and gathers their verdicts.
 
@@ -54,7 +56,17 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-estimate_parasitics -placement
+if {[info exists ::env(TRUNK_SPEF_DIR)] && $::env(TRUNK_SPEF_DIR) ne ""} {
+  set spef $::env(TRUNK_SPEF_DIR)/$corner.spef
+  if {![file exists $spef]} {
+    error "no parasitics $spef"
+  }
+  read_spef $spef
+  set wires "extracted wires of $spef"
+} else {
+  estimate_parasitics -placement
+  set wires "wires estimated from placement"
+}
 
 set block [ord::get_db_block]
 
@@ -108,7 +120,7 @@ set gated_flops 0
 set core_flops 0
 set core_srams 0
 puts ""
-puts "Clock trunk at $corner ($database), arrivals in ps with late derate"
+puts "Clock trunk at $corner ($database, $wires), arrivals in ps with late derate"
 puts [format "%-8s %8s %7s %7s %6s %8s %8s %8s %8s %7s" region gate sinks gated srams outside mean min max spread]
 foreach name $regions {
   set tap_inst [$block findInst clk_core_tap_$name]
