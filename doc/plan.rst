@@ -575,7 +575,12 @@ M9      mesh, block supply pins             1.6      21.6 um      vertical
 ======  ==================================  =======  ===========  ==========
 
 Widths are in um, and pitches are from one VDD strap to the next. At 5.4 um at
-least three M5 straps of each rail cross every SRAM's M4 supply stripes. The
+least three M5 straps of each rail cross every SRAM's M4 supply stripes. The M5
+pairs start 3.228 um from the core's west edge, so that no SRAM's pin column
+lies under a pair: with the grid's first offset of 0.300 um, port 0's and port
+6's columns lay under one, and the router left some 800 shorts and spacing
+faults at each. Every column now keeps 0.46 um or more from a pair, and the
+floorplan check holds it to 0.3 um. The
 via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than
 the tool's default, because the default breaks the kit's via spacing. The feed
 points that sign-off uses are given in the integration notes.
