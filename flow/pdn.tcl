@@ -44,6 +44,91 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# SRAM pin columns
+# An M5 strap over an SRAM's pin column leaves the router no way up from the pins: in full-1
+# the pairs across port 0's and port 6's columns took about 1,600 shorts and spacing faults.
+# Moving the whole grid to clear them put a pair against the L's inner corner, which global
+# route could not clear (113 overflows in full-2). So the grid keeps its offset and each strap
+# that comes within m5_strap_clearance of a pin column is cut over that SRAM and its halo,
+# with the M4-M5 and M5-M6 vias on the cut part. scripts/check_floorplan.tcl holds the result.
+proc cut_m5_over_pin_columns {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set clearance [expr {round($::m5_strap_clearance * $dbu)}]
+  set halo [expr {round($::macro_halo * $dbu)}]
+  set cuts 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set columns {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set box [$iterm getBBox]
+      dict set columns [$box xMin] [$box xMax]
+    }
+    set macro [$inst getBBox]
+    set y0 [expr {[$macro yMin] - $halo}]
+    set y1 [expr {[$macro yMax] + $halo}]
+    dict for {cx0 cx1} $columns {
+      set x0 [expr {$cx0 - $clearance}]
+      set x1 [expr {$cx1 + $clearance}]
+      foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+          set straps {}
+          set vias {}
+          foreach box [$swire getWires] {
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+            if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            if {[$box isVia]} {
+              set via [$box getTechVia]
+              if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+              }
+              if {[$via getBottomLayer] eq $m5 || [$via getTopLayer] eq $m5} {
+                lappend vias $box
+              }
+            } elseif {[$box getTechLayer] eq $m5} {
+              lappend straps $box
+            }
+          }
+          set cut_spans {}
+          foreach box $straps {
+            lappend cut_spans [$box xMin] [$box xMax]
+            set sx0 [$box xMin]
+            set sx1 [$box xMax]
+            set sy0 [$box yMin]
+            set sy1 [$box yMax]
+            set shape [$box getWireShapeType]
+            set direction [$box getDirection]
+            odb::dbSBox_destroy $box
+            if {$sy0 < $y0} {
+              odb::dbSBox_create $swire $m5 $sx0 $sy0 $sx1 $y0 $shape $direction
+            }
+            if {$sy1 > $y1} {
+              odb::dbSBox_create $swire $m5 $sx0 $y1 $sx1 $sy1 $shape $direction
+            }
+            incr cuts
+          }
+          # Only the vias whose centre lies on a cut strap, inside the cut
+          foreach box $vias {
+            set vx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set vy [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$vy <= $y0 || $vy >= $y1} continue
+            foreach {sx0 sx1} $cut_spans {
+              if {$vx > $sx0 && $vx < $sx1} {
+                odb::dbSBox_destroy $box
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "M5 strap segments cut over SRAM pin columns: $cuts"
+}
+cut_m5_over_pin_columns
+
 # M8 and M9 carry no resistance in the platform, which stops the flow's own drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-4
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-4

@@ -54,11 +54,12 @@ set clk_core_x [snap [expr {$leg_tap_x + $trunk_length / 2 - ($trunk_y - $leg_ta
 
 # Power grid
 # The M5 straps stand in VDD/VSS pairs (0.12 um wide, 0.072 um apart) every 5.4 um from this
-# offset to the core's west edge. In full-1, with an offset of 0.300, the pair lay across the pin
-# columns of port 0's and port 6's SRAMs, and the router left about 1,600 shorts and spacing
-# faults there. With 3.228 every SRAM's pin column lies 0.46 um or more from a pair;
-# scripts/check_floorplan.tcl holds each to m5_strap_clearance.
-set m5_strap_offset 3.228
+# offset to the core's west edge. With 0.300 a pair lies across the pin columns of port 0's and
+# port 6's SRAMs (about 1,600 router faults there in full-1); an offset that clears every column
+# (3.228) puts a pair against the L's inner corner (113 global-route overflows in full-2). So the
+# offset stays 0.300 and flow/pdn.tcl cuts each strap that comes within m5_strap_clearance of a
+# pin column over that SRAM; scripts/check_floorplan.tcl holds each column to the clearance.
+set m5_strap_offset 0.300
 set m5_strap_clearance 0.3
 
 # Routing
