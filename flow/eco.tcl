@@ -10,11 +10,16 @@ set stage_input 5_2_route.odb
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 set ::flow_scan_free 1
+set stage_sdc ""
 source flow/open.tcl
 source flow/parasitics.tcl
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Read ahead of the extracted wires, it picked one that sign-off, which reads
+# them first, does not: full-1's flow saw +1.95 ps where sign-off saw -16.1 ps at tx_ready[0].
 set block [ord::get_db_block]
 annotate_parasitics_of $stage_input $flow_dir/5_2_route.spef
+read_sdc constraints/func.sdc
 
 set report_file $flow_dir/eco_timing.txt
 report_worst_slack -max > $report_file
@@ -57,15 +62,26 @@ proc cells_on_failing_paths {path_delay flavour_proc} {
   }
   return $cells
 }
+# A cell whose output has less than hold_spare of hold slack keeps its flavour: the input
+# buffers on the transmit links are delay cells that hold repair chose.
+set hold_spare 10.0
 set swapped 0
 for {set round 0} {$round < 6 && [sta::worst_slack -max] < 0} {incr round} {
   set cells [cells_on_failing_paths max faster_flavour]
-  if {[dict size $cells] == 0} break
+  set swaps {}
   dict for {name entry} $cells {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $entry 2]] 0]
-    incr swapped
+    lassign $entry pin master faster
+    if {[get_property $pin slack_min] >= $hold_spare} {
+      lappend swaps $name $faster
+    }
   }
-  puts [format "eco: round %d, %d cells to a faster flavour, setup %.2f ps" $round [dict size $cells] [sta::worst_slack -max]]
+  if {[llength $swaps] == 0} break
+  foreach {name faster} $swaps {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+  }
+  incr swapped [expr {[llength $swaps] / 2}]
+  puts [format "eco: round %d, %d cells to a faster flavour, setup %.2f ps, hold %.2f ps" \
+    $round [expr {[llength $swaps] / 2}] [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 puts "eco: $swapped flavour swaps, setup [format %.2f [sta::worst_slack -max]] ps, hold [format %.2f [sta::worst_slack -min]] ps"
 

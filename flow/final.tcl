@@ -2,6 +2,7 @@
 set stage_input 5_3_eco.odb
 set stage_corners {SS FF}
 set ::clock_tree_built 1
+set stage_sdc ""
 source flow/open.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
@@ -20,5 +21,6 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/results/6_final.
 
 # Timing on the routed wires, func mode, both corners
 annotate_routed_parasitics $flow_dir/results/6_final.spef
+read_sdc constraints/func.sdc
 write_timing_report $flow_dir/final_timing.txt
 
