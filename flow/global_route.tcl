@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
 # Pin access on M1 takes much of M2 and M3 in ASAP7, so the router keeps more of them back.
-set_global_routing_layer_adjustment M2 0.5
+# M2 keeps back 0.45, not 0.5: the routes between the leg and the arm of the L pass between
+# the notch and the list memory, and there the first global route of the tree database left
+# 5 horizontal overflows with 0.5 and none with 0.45.
+set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.25
 
