@@ -259,17 +259,49 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A routed database's signal wires, read from a DEF of it: this OpenROAD's Tcl gives no way
+# to walk a wire's shapes.
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {$layer ni $signal_layers} {
-      fail "net [$net getName] routed on $layer"
-      break
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_floorplan_[pid].def]
+  write_def $def_file
+  set in_nets 0
+  set net_name ""
+  set wrong {}
+  set segments 0
+  set channel [open $def_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets} {
+      if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set net_name $name
+      }
+      foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        incr segments
+        if {$layer ni $signal_layers && ![dict exists $wrong $net_name]} {
+          dict set wrong $net_name $layer
+        }
+      }
     }
   }
+  close $channel
+  file delete $def_file
+  if {$segments == 0} {
+    fail "the database has signal wires, but its DEF gave no routed segment"
+  }
+  dict for {name layer} $wrong {
+    fail "net $name routed on $layer"
+  }
+  puts "routing layers: $segments routed segments read, [dict size $wrong] nets off the signal layers"
 }
 
 # Scan chains: traced from scan_in to scan_out through SI and QN, and through the buffers
