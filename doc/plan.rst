@@ -576,11 +576,17 @@ M9      mesh, block supply pins             1.6      21.6 um      vertical
 
 Widths are in um, and pitches are from one VDD strap to the next. At 5.4 um at
 least three M5 straps of each rail cross every SRAM's M4 supply stripes. The M5
-pairs start 3.228 um from the core's west edge, so that no SRAM's pin column
-lies under a pair: with the grid's first offset of 0.300 um, port 0's and port
-6's columns lay under one, and the router left some 800 shorts and spacing
-faults at each. Every column now keeps 0.46 um or more from a pair, and the
-floorplan check holds it to 0.3 um. The
+pairs start 0.300 um from the core's west edge. At that offset port 0's and
+port 6's pin columns lie under a pair, and the router left some 800 shorts and
+spacing faults at each (full-1). Moving the whole grid 3.228 um east cleared
+every column, but put a pair between the notch and the list memory at the
+inner corner of the L, where global route then overflowed (full-2). So the
+grid keeps its offset, and each M5 strap is cut over the SRAM's height, with
+the halo, where it would pass within 0.3 um of a pin column; the pieces above
+and below keep their vias and the rest of the grid joins them. Four segments
+are cut, one pair at the pin columns of port 0's and port 6's SRAMs, each of
+which still has three straps of each rail across it. Every column then keeps 0.366 um or more from a strap, and
+the floorplan check holds it to 0.3 um. The
 via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than
 the tool's default, because the default breaks the kit's via spacing. The feed
 points that sign-off uses are given in the integration notes.

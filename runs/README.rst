@@ -11,7 +11,8 @@ area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
 ``cts-2.rst`` (the clock trunk), ``route-1.rst`` (global route and the first
-detailed routes) and ``full-1.rst`` (the clean-checkout run).
+detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
+clean-checkout runs).
 
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 Run       RTL and settings                                               Stage      WNS       TNS        Hold       Overflow  DRC     Cell area
@@ -34,6 +35,13 @@ full-1    detailed route, stopped after iteration 7 (DRT-0206)           detail 
 full-1    detailed route, iterations 0 to 6                              detail rt  -28.8 ps  -47.1 ps   -20.0 ps   \-        1,733   \-
 full-1    routed-database ECO, flavour swaps (83 faster, 35 slower)      final      +1.9 ps   0          -2.6 ps    \-        1,733   \-
 full-1    sign-off's own extraction and port budgets, both modes         signoff    -16.1 ps  -70.6 ps   -2.6 ps    \-        3       \-
+full-2    clean checkout, M5 straps at 3.228 um                          tree       -5.6 ps   -20.3 ps   -135.1 ps  \-        \-      \-
+full-2    first global route (GRT-0116), stopped                         global rt  \-        \-         \-         113       \-      \-
+full-3    clean checkout, M5 straps at 0.300 um cut at pin columns        placed     +9.4 ps   0          \-         \-        \-      \-
+full-3    tree and repair                                                tree       -5.6 ps   -20.3 ps   -135.1 ps  \-        \-      \-
+full-3    global route (M2 0.45) and repair                              global rt  -18.2 ps  \-         -3.4 ps    0         \-      \-
+full-3    detailed route, iterations 0 to 6                              detail rt  -22.3 ps  \-         -8.7 ps    \-        161     \-
+full-3    routed-database ECO, flavour swaps (202 faster, 5 slower)      final      +4.9 ps   0          -8.7 ps    \-        161     \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the
@@ -67,4 +75,18 @@ hold at both corners at global route, with no overflow, and its detailed
 route stopped after iteration 7 with DRT-0206 on wd_in pins of port 4's SRAM,
 where route-2 had stopped too, so there is still no routed database. Its DRC
 figure is the router's count after iteration 7 (1,733 after iteration 6).
-The stage now ends after iteration 6, and that run is in progress.
+The stage now ends after iteration 6, and full-1 was resumed from there to
+GDS and sign-off.
+
+full-2 moved the M5 straps off every SRAM pin column and stopped in global
+route with 113 overflows at the inner corner of the L (``full-2.rst``), where
+a strap pair then stood.
+
+full-3 kept full-1's strap offset and cut each M5 strap over the SRAM pin
+columns that it crosses; with M2 keeping back 0.45 of its tracks, global
+route ended with no overflow, and the router left 161 violations after
+iteration 6, 17 to 23 at each queue SRAM and none at port 0's and port 6's
+columns beyond that (``full-3.rst``). Its hold miss after the ECO is a
+port 1 queue head at FF, on a path that is RVT already. The machine was shut
+down while sign-off timed it, and the build folder was lost; full-4 repeats
+the run.
