@@ -125,10 +125,16 @@ $(eval $(call stamp,eco,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/parasitics.t
 $(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco)
 
-eco: $(FLOW_OUT)/5_3_eco.odb
+# ECO with new cells on the routed database: delay cells for hold, slew repair, port buffers,
+# and the touched nets routed again
+$(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco.odb flow/eco_route.tcl flow/parasitics.tcl flow/extract.tcl $(STAGE_COMMON)))
+$(FLOW_OUT)/5_4_eco_route.odb: $(STAMPS)/eco_route.sha
+	$(call run_stage,eco_route)
+
+eco: $(FLOW_OUT)/5_4_eco_route.odb
 
 # Final database and GDS. The SRAMs have no layout, so the merge leaves them as empty cells.
-$(eval $(call stamp,final,$(FLOW_OUT)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/parasitics.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,final,$(FLOW_OUT)/5_4_eco_route.odb flow/final.tcl flow/report.tcl flow/parasitics.tcl $(STAGE_COMMON)))
 $(FLOW_OUT)/results/6_final.odb: $(STAMPS)/final.sha
 	$(call run_stage,final)
 

@@ -1,0 +1,203 @@
+# Routed-database ECO with new cells: what the flavour swaps (flow/eco.tcl) cannot mend
+# - hold misses on paths that are RVT already: a delay cell on the capturing pin;
+# - slew over the Liberty limits on the extracted wires: repair_design;
+# - ports that meet logic without a buffer (the scan ports, stitched after the ports were
+#   buffered): a buffer on the port.
+# The new and resized cells are legalized with every other cell locked, the wires of each net
+# that they touch are destroyed, and those nets alone are routed again: global_route
+# -start_incremental and -end_incremental around the edits, then detailed_route on the
+# database that keeps every other wire.
+set stage_input 5_3_eco.odb
+set stage_corners {SS FF}
+set ::clock_tree_built 1
+set ::flow_scan_free 1
+set stage_sdc ""
+source flow/open.tcl
+source flow/parasitics.tcl
+
+set block [ord::get_db_block]
+annotate_parasitics_of $stage_input $flow_dir/5_3_eco.spef
+read_sdc constraints/func.sdc
+
+set report_file $flow_dir/eco_route.txt
+set report [open $report_file w]
+proc note {text} {
+  puts "eco_route: $text"
+  puts $::report $text
+  flush $::report
+}
+
+# Hold is mended to this margin, on paths with this much setup slack to spare (ps).
+set hold_target 5.0
+set setup_spare 30.0
+# Delay cells, from the least delay to the most; the RVT ones are the slowest.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+note [format "before: setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set slew_before [sta::max_slew_violation_count]
+note "before: $slew_before pins over their slew limit"
+
+# Each instance's master and placement before the edits, so that the legalizer moves only
+# what is new or resized, and the nets of those cells are the ones routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Fill goes back with the masters that it had
+set fill_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fill_cells [$master getName]] < 0} {
+    lappend fill_cells [$master getName]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# 1. Ports without a buffer: an input port whose net reaches anything but one buffer, or an
+# output port whose net is driven by anything but a buffer or a tie cell. Hold repair has made some port
+# buffers delay cells (HB), which are buffers too.
+proc is_buffer_master {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [is_buffer_master [[[lindex $iterms 0] getInst] getMaster]]} continue
+  } else {
+    set drivers [lsearch -all -inline -exact -index 1 [lmap iterm $iterms {list $iterm [$iterm getIoType]}] OUTPUT]
+    if {[llength $drivers] == 1 && [is_buffer_master [[[lindex $drivers 0 0] getInst] getMaster]]} continue
+    # An output tied to a constant has no logic to buffer
+    if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0 0] getInst] getMaster] getName]]} continue
+  }
+  set name [$bterm getName]
+  set location [$bterm getFirstPinLocation]
+  set x [ord::dbu_to_microns [lindex $location 1]]
+  set y [ord::dbu_to_microns [lindex $location 2]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name eco_port_buf_ -net_name eco_port_net_
+  } else {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
+      -location [list $x $y] -buffer_name eco_port_buf_ -net_name eco_port_net_
+  }
+  set loads [lmap iterm [[$bterm getNet] getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  note "port buffer on $name ([$bterm getIoType]): its net now reaches $loads"
+  incr port_buffers
+}
+
+# 2. Slew on the extracted wires
+repair_design
+set slew_after_design [sta::max_slew_violation_count]
+note "repair_design: $slew_after_design pins over their slew limit"
+
+# 3. Hold: for each endpoint under the target with setup to spare, a delay cell on the pin,
+# grown from the smallest until the endpoint meets the target or setup would fall under
+# the spare. The timer times the new net without wires until it is routed and extracted.
+# The endpoints are collected by name first: an edit invalidates the path objects.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $hold_target] {
+  lappend hold_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set hold_cells 0
+foreach {pin_name slack} $hold_ends {
+  if {[llength [get_ports -quiet $pin_name]] > 0} {
+    note [format "hold %.2f ps at port %s: left" $slack $pin_name]
+    continue
+  }
+  set pin [get_pins $pin_name]
+  if {[get_property $pin slack_max] < $setup_spare} {
+    note [format "hold %.2f ps at %s: left, setup %.2f ps" $slack $pin_name [get_property $pin slack_max]]
+    continue
+  }
+  # At the pin: the legalizer takes the cell to the nearest free site, outside an SRAM's halo
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_ -net_name eco_hold_net_
+  # The tool numbers the names that it is given: the new cell is the pin's driver.
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+  set chosen [lindex $delay_cells 0]
+  foreach next [lrange $delay_cells 1 end] {
+    if {[get_property $pin slack_min] >= $hold_target} break
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+    if {[get_property $pin slack_max] < $setup_spare} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$chosen] 0]
+      break
+    }
+    set chosen $next
+  }
+  note [format "hold %.2f ps at %s: %s, now hold %.2f ps, setup %.2f ps" $slack $pin_name $chosen \
+          [get_property $pin slack_min] [get_property $pin slack_max]]
+  incr hold_cells
+}
+note [format "edits: %d port buffers, %d hold cells; setup %.2f ps, hold %.2f ps before routing" \
+        $port_buffers $hold_cells [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Legalize the new and resized cells alone
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend moved $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+note "[llength $moved] cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+}
+
+# Every net of a new or resized cell is routed again
+set touched {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note "[dict size $touched] nets routed again"
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt -verbose 1 -droute_end_iter 6
+check_antennas -report_file $flow_dir/5_4_antenna.rpt
+
+close $report
+write_db $flow_dir/5_4_eco_route.odb

@@ -58,8 +58,12 @@ chain, a cut scan enable and an undriven output). CI takes about 42 minutes.
 ## Building and signing off
 
 `make gds` takes the RTL through synthesis, floorplan, placement, the clock trunk and
-trees, repair at SS and FF, global and detailed routing, the hold ECO and the final
-database to `build/flow/results/6_final.gds`. Each stage reruns only when the content of
+trees, repair at SS and FF, global and detailed routing, the routed-database ECO and the
+final database to `build/flow/results/6_final.gds`. The ECO has two stages: flavour swaps
+for setup and hold that move no wire (`flow/eco.tcl`), then new cells (`flow/eco_route.tcl`):
+delay cells on the pins that still miss hold, slew repair and buffers on the ports that meet
+logic without one, legalized with every other cell locked, and only the nets that they touch
+routed again. Each stage reruns only when the content of
 its inputs changes. `make signoff` adds the whole `signoff run` and our own checks on the
 final database:
 
