@@ -37,11 +37,18 @@ full-1    routed-database ECO, flavour swaps (83 faster, 35 slower)      final  
 full-1    sign-off's own extraction and port budgets, both modes         signoff    -16.1 ps  -70.6 ps   -2.6 ps    \-        3       \-
 full-2    clean checkout, M5 straps at 3.228 um                          tree       -5.6 ps   -20.3 ps   -135.1 ps  \-        \-      \-
 full-2    first global route (GRT-0116), stopped                         global rt  \-        \-         \-         113       \-      \-
-full-3    clean checkout, M5 straps at 0.300 um cut at pin columns        placed     +9.4 ps   0          \-         \-        \-      \-
+full-3    clean checkout, M5 straps at 0.300 um cut at pin columns       placed     +9.4 ps   0          \-         \-        \-      \-
 full-3    tree and repair                                                tree       -5.6 ps   -20.3 ps   -135.1 ps  \-        \-      \-
 full-3    global route (M2 0.45) and repair                              global rt  -18.2 ps  \-         -3.4 ps    0         \-      \-
 full-3    detailed route, iterations 0 to 6                              detail rt  -22.3 ps  \-         -8.7 ps    \-        161     \-
 full-3    routed-database ECO, flavour swaps (202 faster, 5 slower)      final      +4.9 ps   0          -8.7 ps    \-        161     \-
+full-4    clean checkout of 6c08b7a, one uninterrupted make signoff      placed     +9.1 ps   0          \-         \-        \-      \-
+full-4    tree and repair                                                tree       -5.6 ps   -20.3 ps   -135.1 ps  \-        \-      \-
+full-4    global route and repair                                        global rt  -31.5 ps  -538.6 ps  -1.6 ps    0         \-      \-
+full-4    detailed route, iterations 0 to 6                              detail rt  -42.0 ps  \-         -3.4 ps    \-        167     \-
+full-4    routed-database ECO, flavour swaps (262 faster, 5 slower)      final      +16.9 ps  0          -3.4 ps    \-        167     \-
+full-4    sign-off, both modes                                           signoff    +16.9 ps  0          -3.4 ps    \-        3       19,218 um2
+full-5    full-4's ECO database, ECO with new cells (489bda8)            final      +17.0 ps  0          +5.1 ps    \-        156     \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the
@@ -90,3 +97,13 @@ columns beyond that (``full-3.rst``). Its hold miss after the ECO is a
 port 1 queue head at FF, on a path that is RVT already. The machine was shut
 down while sign-off timed it, and the build folder was lost; full-4 repeats
 the run.
+
+full-4 is the same flow as full-3 from a clean checkout of 6c08b7a, run once
+without a change (``full-4.rst``). It ended in SIGNOFF FAIL with 20 checks
+passing: setup met (+16.9 ps), hold missed by 3.37 ps at one port 1 queue
+head, and the router's 167 violations at the SRAM pin columns give the
+routing, LVS (5 shorts, 2 opens), parasitics and DRC misses. Its DRC column
+gives the judged markers of sign-off's DRC (141 of 703 windows) on the
+sign-off row and the router's count elsewhere. full-5 takes full-4's ECO
+database through the ECO stage with new cells (``full-5.rst``): 5 delay cells,
+6 port buffers and slew repair, with the touched nets routed again.
