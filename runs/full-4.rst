@@ -137,7 +137,9 @@ of its summary (worst paths in ``full-4_worst_paths.txt``)::
                     without a buffer
   N/A  lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every miss stands under a row of ``signoff/pending`` with full-4's figure.
+Every miss stood under a row of ``signoff/pending``; the rows now give
+full-5's figures where the ECO stage with new cells changed them
+(``full-5.rst``), and full-4's elsewhere.
 Against full-1, setup is met, the router's violations fell from 1,733 to
 167, and the LVS shorts and opens moved from the straps at port 0's and
 port 6's columns to single wires at the other columns.
@@ -164,3 +166,12 @@ sign-off's extracted wires:
 - ``scripts/check_floorplan.tcl`` on the final database: utilization over
   the L 59.3% (25,714 of 43,374 um2), port 0 43.4%, ports 1 to 5 67.6 to
   70.1%, port 6 59.6%, port 7 34.3%, shared 54.4%.
+  Every SRAM pin column keeps at least 0.366 um from an M5 strap (port 7's;
+  5.120 and 5.128 um at port 0's and port 6's, whose straps are cut), and the
+  routed database's 2,680,705 segments are all on the signal layers: the
+  check passed.
+- ``make selftest-clock`` then showed the clock checks failing on their bad
+  inputs.
+
+``make signoff`` ended with ``own checks: FAIL`` (the trunk report and the
+annotation part of the clock checks).

@@ -54,3 +54,28 @@ eco_route      4,294   25.6      6 port buffers, 5 delay cells, slew repair; 156
 final          495     4.3       setup +16.95 ps, hold +5.10 ps on the extracted wires
 gds            27      1.1
 =============  ======  ========  =============================================================
+
+Sign-off
+--------
+
+full-5's ``signoff run`` read its clone's pending list, which still held
+full-1's rows, so some of its check lines ask for rows to be removed; the
+rows now follow full-5. Its checks up to DRC had ended at hand-in; routing,
+clocks and the own checks were still running and are not recorded here.
+
+- slack: met in both modes at every corner: setup +17.0 ps (func, SS), hold
+  +5.1 ps (FF). full-4's hold miss (-3.37 ps) is gone.
+- electrical: no port without a buffer. 3 pins over 0.32 ns of slew at SS
+  (1 at TT), against full-4's 22: the inputs of the new buffers on
+  ``scan_out[7]``, ``[3]`` and ``[5]`` (0.382, 0.356 and 0.350 ns). The stage
+  puts an output port's buffer at the port, so the chain's last flop drives
+  the long wire to it, and its slew repair ran before that wire existed. A
+  buffer beside the driver, or slew repair after the route, would mend it;
+  neither is in the stage yet.
+- lvs: 8 shorts (full-4: 5) and the same 2 opens; drc: 4 M6 bends at port
+  7's SRAM pin column (full-4: 2 at port 5's) and the same V4 fault; the
+  ECO's detailed route reworked the violation regions at the SRAM pin
+  columns and left different faults there.
+- parasitics: the same 2 nets (the opens). ir, power, grid, macros, gatesim, rtl,
+  equiv, bench, coverage, crossings, corners, mutants and the structural
+  checks passed.
