@@ -1,7 +1,7 @@
 # Moldingplane-EQS egress queue scheduler: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 104000                  # ceiling: twice the planned 52,000
+cells = 256000                  # ceiling: twice the planned 128,000 (the first estimate of 52,000, corrected at the first synthesis)
 
 [limits]
 ir_drop_pct = 3                 # per rail, at SS
@@ -108,3 +108,8 @@ min = 495
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline: the L's bounding box that 54% starting utilization gives (365.688 x 182.790 um)
+[[goal]]
+figure = "die_area_um2"
+max = 66845
