@@ -1,158 +1,392 @@
 Moldingplane-EQS integration notes
 ==================================
 
-The scheduler ``eqs`` is an L-shaped hard block that wraps a corner of the
-packet buffer. The buffer's corner fills the notch, about 254 by 58 um at the
-plan's present estimate, and the eight transmit links leave on the two notch
-edges in the buffer's port order. The descriptor input and the drop return
-link are on the far west edge, and the register port, time bus, clocks, resets
-and scan on the north edge. The block uses every metal layer up to M9, so no
-chip signal crosses it. Ports and registers are specified in the interface
-document (*Moldingplane-EQS interface*), and the floorplan in the plan.
+The scheduler ``eqs`` is an L-shaped hard block that wraps the south-east
+corner of the packet buffer. Its bounding box is 365.688 by 182.790 um, and
+the buffer's corner fills the notch of 275.184 by 81.000 um, which leaves an L
+of 44,554 um2. The eight transmit links leave on the two notch edges in the
+buffer's port order, the descriptor input and the drop return link on the
+west edge, and the register port, time bus, clocks, resets and scan on the
+north edge. What is seen at the ports and registers is specified in
+*Moldingplane-EQS interface*, and the floorplan and clocking in
+*Moldingplane-EQS plan*.
+
+Every figure below comes from run full-5 (``make signoff`` of 489bda8, the
+routed-database ECO with new cells on full-4's database; runs/full-5.rst), its
+final database ``6_final.odb`` and its sign-off outputs, unless a line names
+full-4. The SRAMs have only a typical timing view and an abstract layout, so
+timing through them, and the power and IR figures that include them, are
+estimates.
+
+The block is not signed off. Its open items are listed at the end.
+
+Outline
+-------
+
+The die is the polygon (0, 0), (90.504, 0), (90.504, 81.000), (365.688,
+81.000), (365.688, 182.790), (0, 182.790) in um, with the core 1.08 um inside
+every edge. The west end, 90.504 um wide, holds the shared region above port 0
+(port 0 up to y = 44.55 um). The arm above the notch holds ports 1 to 7 from
+west to east in tiles 39.312 um wide. The ten SRAMs stand inside the L and no
+part of the block lies in the notch.
+
+Clocks
+------
+
+===========  ==========  =========================  ========================  ======================
+Port         Frequency   Source                     Pin (north edge, M5)      Registers
+===========  ==========  =========================  ========================  ======================
+clk_core     800 MHz     chip clock root            x = 140.832 um            21,248 flops, 10 SRAMs
+clk_ptp      125 MHz     time-sync unit             x = 60.432 um             44 flops
+clk_cfg      100 MHz     management processor       x = 2.640 um              93 flops
+===========  ==========  =========================  ========================  ======================
+
+The three clocks are asynchronous to each other and need no phase relation.
+In scan shift all three run at 100 MHz. clk_core enters at the middle of the
+trunk's length and drives one cell, the root buffer of the block's trunk,
+below which the block has its nine regional clock gates and their leaf trees.
+clk_ptp and clk_cfg each drive two buffers.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the registers' clock pins, counted from
+the input of the first cell behind each clock pin, so the chip's own driver is
+not included. We timed full-5's final database with sign-off's extracted
+parasitics of each corner, one corner per OpenROAD session, in functional mode
+and without the 5% on-chip-variation derates. These figures come from the
+final database's timing in full-5, not from a Liberty view of the block. With
+the 5% late derate, the slowest clk_core register at SS comes to about 573 ps
+from the pin, which matches full-4's trunk report (572.7 ps).
+
+=========  ===================  ==================  ==================  ==================
+Clock      Sinks                SS (0.63 V, 100 C)  TT                  FF
+=========  ===================  ==================  ==================  ==================
+clk_core   21,248 flops         290 / 382 / 534     232 / 294 / 431     203 / 248 / 382
+clk_core   10 SRAM clock pins   337 / 367 / 399     264 / 289 / 317     226 / 248 / 276
+clk_ptp    44 flops             104 / 107 / 107     77 / 78 / 80        62 / 63 / 67
+clk_cfg    93 flops             102 / 106 / 109     78 / 80 / 81        63 / 66 / 69
+=========  ===================  ==================  ==================  ==================
+
+Each entry is the minimum, mean and maximum arrival in ps.
+
+For chip-level balancing, the chip should clock the packet buffer's link
+registers at the block's mean clk_core arrival, because the port budgets below
+count from that mean (382 ps at SS, 294 ps at TT and 248 ps at FF after the
+first cell). The specification asks for at most 350 ps of insertion and 80 ps
+of skew at SS. clk_core misses both. Its registers spread over 244 ps at SS,
+mostly in ports 7 and 1, where the placer drew registers far out of their
+tiles (full-4's trunk report: port 7 spreads 256 ps and port 1 143 ps with
+derates, the other regions 72 to 90 ps), and some port registers sit up to
+140 ps from the mean (see Open items). clk_ptp and clk_cfg meet both limits.
 
 Port budgets
 ------------
 
-Each budget is the part of the cycle that lies outside the block, counted from
-the mean clock arrival at the block's registers, and it holds in both
-directions on a link. Inputs are driven by a BUFx2_ASAP7_75t_R and outputs see
-5 fF.
+Each budget is the part of the cycle that the chip may use outside the block,
+counted from the mean clock arrival at the block's registers of that clock,
+and it holds both ways on a link. An input may arrive at its pin up to the
+budget after that mean arrival. An output is valid at its pin by the period
+less the budget, which leaves the chip the budget up to the next edge. For
+example, ``tx_data`` is valid 800 ps after the mean clk_core arrival and
+``tx_ready`` may arrive 450 ps after it. For hold, both directions count from
+the same mean arrival with no margin. Inputs are driven by a
+BUFx2_ASAP7_75t_R and outputs see 5 fF.
 
-=====================  ==================================  =========  ==========
-Interface              Ports                               Clock      Budget
-=====================  ==================================  =========  ==========
-descriptor input       ``desc_*``                          clk_core   650 ps
-drop return            ``drop_*``                          clk_core   650 ps
-transmit links         ``tx_*``                            clk_core   450 ps
-register port          ``cfg_*``                           clk_cfg    4 ns
-time bus (input)       ``ptp_time``                        clk_ptp    3.6 ns
-=====================  ==================================  =========  ==========
+=================  =====================================  =========  =========  ==========
+Interface          Ports                                  Clock      func       shift
+=================  =====================================  =========  =========  ==========
+descriptor input   ``desc_valid``, ``desc_data``,         clk_core   650 ps     650 ps
+                   ``desc_ready``
+drop return        ``drop_valid``, ``drop_data``,         clk_core   650 ps     650 ps
+                   ``drop_ready``
+transmit links     ``tx_valid``, ``tx_data``,             clk_core   450 ps     450 ps
+                   ``tx_ready``
+register port      ``cfg_*``                              clk_cfg    4 ns       4 ns
+time bus (input)   ``ptp_time``                           clk_ptp    3.6 ns     3.6 ns
+scan, chains 0-9   ``scan_in``, ``scan_out``              clk_core   625 ps     5 ns
+scan, chain 10     ``scan_in[10]``, ``scan_out[10]``      clk_ptp    625 ps     5 ns
+scan, chain 11     ``scan_in[11]``, ``scan_out[11]``      clk_cfg    625 ps     5 ns
+=================  =====================================  =========  =========  ==========
 
-The chip should clock the packet buffer's link registers at the block's mean
-register arrival, which the Liberty views and the trunk report give. The plan
-budgets it at about 330 ps after the ``clk_core`` pin at SS.
-
-Clock sources
--------------
-
-``clk_core`` (800 MHz) comes from the chip clock root and enters on the north
-edge at x = 117.9 um, the midpoint of the block's trunk. Its insertion inside
-the block is at most 350 ps at SS. ``clk_ptp`` (125 MHz) comes from the
-time-sync unit, which launches ``ptp_time`` on it, and ``clk_cfg`` (100 MHz)
-from the management processor. The three clocks are asynchronous to each other
-and need no phase relation. In scan shift all three run at 100 MHz.
-
-The block's view of time lags the time-sync unit's count by about 18 ns, a
-little over two ticks, and the lag is the same for every port and schedule.
-Where gates must line up with the network's time more closely, software can
-move ``LIST_BASE_*`` and ``SCHED_BASE_*`` two ticks earlier.
+In shift mode every clock runs at 10 ns, so the functional budgets leave much
+more room there. The scan ports carry no traffic in functional mode, where
+their budget is half a clk_core period only to keep them constrained. The
+resets are asynchronous inputs: their assertion must reach the synchronizers
+and the gated outputs within one clk_core period (1,250 ps), and they have
+no hold check. ``scan_en`` and ``test_mode`` are constants in each mode and
+are not timed, so they must have settled before the first edge of a mode.
 
 Resets
 ------
 
 Each reset is active low, may be asserted at any time and is released inside
-the block through a synchronizer of its own domain. Each must be held for at
-least four cycles of its clock with that clock running, because the block's
-other flops take their reset synchronously.
+the block through a two-flop synchronizer of its own domain. Each must be held
+for at least four cycles of its clock with that clock running, because the
+block's other flops take their reset synchronously and a stopped region needs
+an edge to turn its clock on. What each reset does when asserted alone is
+specified under "Resets" in the interface document, and the table gives it
+in short with what the chip has to do around it.
 
-The chip asserts ``rst_core_n`` synchronously to ``clk_core`` and resets the
-packet buffer's descriptor side with the same signal, and releases both
-together. The block loses every descriptor it holds, so the buffer must reclaim
-their buffers and restart its transmit receivers at the first beat. After
-release ``desc_ready`` rises within a few cycles, and the buffer may hold
-``desc_valid`` high meanwhile. Registers return
-to their reset values, so lists and schedules must be started again, but the
-stream table and the list memory keep their contents.
+============  ==================================================================
+Reset         Asserted alone, and the chip's side
+============  ==================================================================
+rst_core_n    Asserted synchronously to clk_core, together with the packet
+              buffer's descriptor side, and released with it. Every descriptor
+              in the block is lost, so the buffer reclaims their buffers and
+              restarts its transmit receivers at a first beat. ``desc_ready``,
+              ``tx_valid`` and ``drop_valid`` fall at once. After release
+              ``desc_ready`` rises within a few cycles, and the buffer may hold
+              ``desc_valid`` high meanwhile. Lists and schedules must be
+              started again, while the stream table and the list memory keep
+              their contents.
+rst_ptp_n     Time becomes invalid within a few clk_core cycles, and the ports
+              use their default gates and the stream gates their default IPV
+              until time is valid again. Queues, shapers and links go on. The
+              time-sync unit may step its count only while it holds
+              ``rst_ptp_n`` low.
+rst_cfg_n     ``cfg_ack`` goes low. The management processor may assert it
+              during an access, which then completes inside the block without
+              an acknowledge, and a request raised after the reset is served
+              once the block has finished it. The other domains go on.
+============  ==================================================================
 
-The time-sync unit may step its count only while it holds ``rst_ptp_n`` low.
-During that reset the ports use their default gates, and lists and schedules
-restart once time is valid again. Queues, shapers and links go on.
+All three resets must stay released while the chains shift, since the reset
+synchronizers have no scan bypass.
 
-The management processor may assert ``rst_cfg_n`` during an access. The access
-then completes inside the block without an acknowledge, and a new request
-raised after the reset is served once the block has finished that access.
+Time bus and register port
+--------------------------
 
-Transmit links
---------------
+``ptp_time`` is a 40-bit Gray count of 8 ns ticks that the time-sync unit
+launches on clk_ptp and that advances by one at most per clk_ptp edge (see
+"Time" in the interface document). The block captures it in clk_ptp within
+the 3.6 ns budget, so the bus's own skew at the pins only has to fit that
+budget. The specification's limit of 500 ps of bit-to-bit skew applies at the
+first clk_core synchronizer, inside the block (136.6 ps at SS and 56.8 ps at
+FF in full-4). The block's view of time lags the time-sync unit's count by
+about 18 ns, a little over two ticks, and the lag is the same for every port
+and schedule. Where gates must line up with the network's time more closely,
+software can move ``LIST_BASE_*`` and ``SCHED_BASE_*`` two ticks earlier.
 
-``tx_ready[p]`` high at an edge that takes a first beat is the packet buffer's
-promise that the descriptor starts on the wire within ``EGRESS_LATENCY[p]``
-ticks. The guard and the shapers rely on it. Software sets ``EGRESS_LATENCY``
-to the longest time from taking a first beat to the first preamble byte on the
-wire, rounded up to whole ticks of 8 ns (a path of 60 ns needs 8). A value too
-small lets frames overrun a gate's close, and one too large only wastes the
-end of each window.
+The register port is a four-phase request and acknowledge on clk_cfg,
+specified under "Register port" and "Registers" in the interface document. The
+requester holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from before
+``cfg_req`` rises until ``cfg_ack`` rises. ``cfg_ack``, ``cfg_err`` and
+``cfg_rdata`` come from registers. An access takes about four to five clk_cfg
+cycles, plus any wait for a list slot or for a stopped region to wake.
 
-The buffer lowers ``tx_ready[p]`` while it cannot keep the promise, for
-instance while the MAC still sends an earlier frame. It may drive
-``tx_ready`` from a register. The block commits a descriptor only when its
-first beat is taken and offers the next first beat two edges later at the
-earliest, so a ``tx_ready`` that falls in the cycle after a first beat is
-taken is in time. Before its first beat is taken an offer may change or be
-withdrawn, so the buffer must not act on ``tx_data`` until it takes the beat.
-The second beat follows and is held until taken.
+On the transmit links, ``tx_ready[p]`` high at an edge that takes a first beat
+promises that the descriptor starts on the wire within ``EGRESS_LATENCY[p]``
+ticks ("Start promise" in the interface document). Software sets
+``EGRESS_LATENCY`` to the longest time from taking a first beat to the first
+preamble byte on the wire, rounded up to whole ticks (a path of 60 ns needs
+8). The packet buffer may drive ``tx_ready`` from a register. Holding
+``drop_ready`` low stops the descriptor input for every port once a drop is
+due, so the buffer's free path should keep it high.
 
-The drop link returns each dropped descriptor's handle to the buffer's free
-path, at up to one word a cycle. Holding ``drop_ready`` low stops the
-descriptor input for every port once a drop is due, so the free path should
-keep it high.
+Pin map
+-------
 
-Power and IR feed points
-------------------------
+All 528 signal pins sit on the edges of the L, each as a shape of the layer's
+minimum width reaching 0.24 um into the block. The table gives each group in
+the packet buffer's port order, with the centres of its pins along the edge.
+Within a group the pins run in the order listed and a bus in index order, at
+0.96 um on the notch edges and 0.672 um on the west and north edges.
+``doc/pin_map.txt`` lists every pin with its coordinates and is generated by
+``scripts/pin_map.tcl`` from full-5's final database.
 
-The block has one supply pair, VDD and VSS at 0.63 V (SS), with its supply
-pins on the M9 straps of its grid. The straps run north to south, 1.6 um wide,
-with a VDD strap every 21.6 um and a VSS strap between, across the arm (from
-the notch edge to the north edge) and the west end (from the south edge to the
-north edge).
+==================  =================================================  =====  ==================  ==============================
+Group               Pins                                               Layer  Edge                Centres along the edge (um)
+==================  =================================================  =====  ==================  ==============================
+transmit, port 0    ``tx_valid[0]``, ``tx_data[0]`` to ``[31]``,       M4     notch, x = 90.504   y 24.627, 25.587 to 55.347,
+                    ``tx_ready[0]``                                                               56.307
+transmit, port 1    ``tx_valid[1]``, ``tx_data[32]`` to ``[63]``,      M5     notch, y = 81.000   x 94.320, 95.280 to 125.040,
+                    ``tx_ready[1]``                                                               126.000
+transmit, port 2    ``tx_valid[2]``, ``tx_data[64]`` to ``[95]``,      M5     notch, y = 81.000   x 133.632, 134.592 to 164.352,
+                    ``tx_ready[2]``                                                               165.312
+transmit, port 3    ``tx_valid[3]``, ``tx_data[96]`` to ``[127]``,     M5     notch, y = 81.000   x 172.944, 173.904 to 203.664,
+                    ``tx_ready[3]``                                                               204.624
+transmit, port 4    ``tx_valid[4]``, ``tx_data[128]`` to ``[159]``,    M5     notch, y = 81.000   x 212.256, 213.216 to 242.976,
+                    ``tx_ready[4]``                                                               243.936
+transmit, port 5    ``tx_valid[5]``, ``tx_data[160]`` to ``[191]``,    M5     notch, y = 81.000   x 251.568, 252.528 to 282.288,
+                    ``tx_ready[5]``                                                               283.248
+transmit, port 6    ``tx_valid[6]``, ``tx_data[192]`` to ``[223]``,    M5     notch, y = 81.000   x 290.880, 291.840 to 321.600,
+                    ``tx_ready[6]``                                                               322.560
+transmit, port 7    ``tx_valid[7]``, ``tx_data[224]`` to ``[255]``,    M5     notch, y = 81.000   x 330.192, 331.152 to 360.912,
+                    ``tx_ready[7]``                                                               361.872
+descriptor input    ``desc_valid``, ``desc_data[0]`` to ``[63]``,      M4     west, x = 0         y 80.403, 81.075 to 123.411,
+                    ``desc_ready``                                                                124.083
+drop return         ``drop_valid``, ``drop_data[0]`` to ``[31]``,      M4     west, x = 0         y 124.755, 125.427 to 146.259,
+                    ``drop_ready``                                                                146.931
+register control    ``rst_cfg_n``, ``clk_cfg``, ``cfg_req``,           M5     north, y = 182.790  x 1.968, 2.640, 3.312,
+                    ``cfg_write``                                                                 3.984
+register address    ``cfg_addr[0]`` to ``[15]``                        M5     north, y = 182.790  x 4.656 to 14.736
+write data          ``cfg_wdata[0]`` to ``[31]``                       M5     north, y = 182.790  x 15.408 to 36.240
+acknowledge         ``cfg_ack``, ``cfg_err``                           M5     north, y = 182.790  x 36.912, 37.584
+read data           ``cfg_rdata[0]`` to ``[31]``                       M5     north, y = 182.790  x 38.256 to 59.088
+time clock, reset   ``rst_ptp_n``, ``clk_ptp``                         M5     north, y = 182.790  x 59.760, 60.432
+time bus            ``ptp_time[0]`` to ``[39]``                        M5     north, y = 182.790  x 61.104 to 87.312
+test                ``test_mode``, ``scan_en``                         M5     north, y = 182.790  x 87.984, 88.656
+scan inputs         ``scan_in[0]`` to ``[11]``                         M5     north, y = 182.790  x 89.328 to 96.720
+scan outputs        ``scan_out[0]`` to ``[11]``                        M5     north, y = 182.790  x 97.392 to 104.784
+core reset, clock   ``rst_core_n``, ``clk_core``                       M5     north, y = 182.790  x 105.456, 140.832
+==================  =================================================  =====  ==================  ==============================
+
+Each transmit port's 34 pins are centred on its tile, so port p + 1 starts
+39.312 um east of port p, and port 0's pins run from south to north on the
+vertical notch edge.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 0.63 V (SS), and no power
+switches. Its supply pins are its M9 straps, 17 of each rail, which run north
+to south across the whole block: from y = 1.07 um to the north edge in the west
+end, and from the notch edge (y = 82.0 um) to the north edge in the arm.
+
+======  ==========================  ========  =======  ==============================================
+Layer   Use                         Width     Pitch    VDD straps (VSS 3.2 um to the west or south)
+======  ==========================  ========  =======  ==============================================
+M9      mesh, block supply pins     1.6 um    21.6 um  vertical, x = 8.28 + 21.6 k um, k = 0 to 16
+M8      mesh                        1.6 um    21.6 um  horizontal, y = 8.28 + 21.6 k um, k = 0 to 8,
+                                                       the lowest four in the west end only
+M7      sparse straps               0.544 um  21.6 um  vertical, x = 4.17 + 21.6 k um
+M6      straps                      0.288 um  5.4 um   horizontal
+M5      straps across the SRAMs'    0.12 um   5.4 um   vertical, cut over the pin columns of port
+        M4 supply stripes                              0's and port 6's SRAMs
+M1, M2  rails along the rows        0.018 um  0.54 um  horizontal
+======  ==========================  ========  =======  ==============================================
 
 The chip's grid must reach every M9 strap of each rail at least once every
-50 um along it. Sign-off models it with one feed point per rail on each M9
-strap at y = 25, 75, 125 and 175 um in the west end, and at 107 and 157 um
-(26 and 76 um above the notch edge) in the arm, wherever the strap exists
-there. No strap end then lies more than 25 um beyond its last point.
-``scripts/feed_points.tcl`` reads the points off the database's straps for the
-sign-off configuration.
+50 um along it. Sign-off models this with 84 feed points, one per rail on each
+M9 strap at y = 25, 75, 125 and 175 um in the west end (4 straps a rail) and
+at y = 107 and 157 um in the arm (13 straps a rail). No strap end then lies
+more than 25 um beyond its last point. ``scripts/feed_points.tcl`` reads the
+points off the database for the sign-off configuration (signoff/eqs.toml,
+``[power]``).
 
-The limit is 3% of 0.63 V, 18.9 mV per rail, measured from these points with
-the workload's power plus 2 mW per 256x64 SRAM and 1 mW per other SRAM. The
-plan sizes the grid for 60 mW and estimates 11 mV. The chip's drop down to
-the feed points adds to the block's and must come out of the chip's share of
-its budget.
+The specification's IR budget is 3% of 0.63 V, 18.9 mV per rail, static, at
+SS, counted from the feed points. It takes the workload's power plus 2 mW for
+each 256x64 SRAM and 1 mW for each other SRAM, 18 mW for the ten. Sign-off's
+power check gives 45.2 mW at SS on the testbench's workload, and its IR check
+a worst drop of 11.0 mV (1.74%) on VDD and 8.98 mV (1.43%) on VSS, both in
+full-5 as in full-4. Because the SRAMs' power is assumed, these are estimates.
+The block is one level and keeps the whole 3% for itself, so the chip's own
+drop down to the feed points adds to it and must come out of the chip's share
+of its budget.
+
+Routing over the block
+----------------------
+
+The block's signals and its M5 to M7 grid use M1 to M7 over the whole L, so
+the chip may not route there. On M8 and M9 the block has only its grid, and
+the chip may route between the straps: each pair of VDD and VSS straps takes
+4.8 um of every 21.6 um, which leaves 16.8 um between pairs. The chip keeps
+the kit's spacing to the straps and may use the Pad layer above M9 freely.
+The notch is free on every layer. Note that the clk_core trunk runs along the
+arm's centre line (y = 131.9 um), and chip wires over it add coupling that
+the block's timing does not include.
 
 Scan
 ----
 
-There are 12 chains. The scan flops have an inverted output only, so each flop
-inverts the data it shifts. Chains 0 to 7 cover the port regions, 8 and 9 the
-shared region, 10 the clk_ptp flops and 11 the clk_cfg flops. For shift,
-``scan_en`` and ``test_mode`` are high, which turns every regional clock gate
-on, and all three clocks run at 100 MHz. In functional use both are held low.
-``scan_en`` reaches the 21,648 scan enables through a buffer tree (553 leaf
-and 26 branch buffers in the cts-2 run), which is held to the slew and
-capacitance limits only, since it is constant in both modes.
+===========  =========  ========================  ======  ========================================
+Chain        Clock      Region                    Flops   Ports
+===========  =========  ========================  ======  ========================================
+0 to 7       clk_core   port 0 to 7, one each     1,913   ``scan_in[p]``, ``scan_out[p]``
+8 and 9      clk_core   shared                    2,971   ``scan_in[8]``, ``[9]``, ``scan_out[8]``, ``[9]``
+10           clk_ptp    time capture              42      ``scan_in[10]``, ``scan_out[10]``
+11           clk_cfg    register-port front end   91      ``scan_in[11]``, ``scan_out[11]``
+===========  =========  ========================  ======  ========================================
+
+The chains are stitched by location after placement (``flow/scan_stitch.tcl``)
+and hold all 21,379 scan flops. The six reset synchronizer flops keep an
+asynchronous clear and are on no chain, and no chain ends on a synchronizer's
+first stage. The scan flops have an inverted output only, so every flop
+inverts what it shifts, and a chain inverts as a whole when it holds an odd
+number of flops and inverters. In full-5's final netlist no chain has an
+inverter on it, so chains 0 to 9 and 11 invert and chain 10 does not. The test
+program should take each chain's parity from the final netlist as
+``scripts/scan_shift.sh`` does, because repair may put inverters on a chain.
+That script, run on full-5's final database outside ``make signoff``,
+shifted 11,884 bits intact through each of the twelve chains, as it did on
+full-4's.
+
+Shift mode is constrained by ``constraints/shift.sdc``: all three clocks at
+100 MHz, ``scan_en`` and ``test_mode`` high, the resets released, and the
+scan ports at 5 ns from the mean arrival of their chain's clock. ``scan_en``
+drives the scan enable of every scan flop and the test enable of the 268
+inferred clock gates through a buffer tree (550 leaf and 26 branch buffers),
+which is held to the slew and capacitance limits only, because it is constant
+in both modes. ``test_mode`` and ``scan_en`` each turn the nine regional
+clock gates on. The block has no constraints for capture cycles (``scan_en``
+low with ``test_mode`` high), which are not one of its modes. Sign-off's
+timing met setup and hold in shift mode at every corner in full-5.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds these from a clean checkout.
 
 ==================  ==========================================================
 View                Content
 ==================  ==========================================================
-database            the routed OpenROAD database after the last stage
-GDS                 the layout, merged with the kit's cells and SRAMs
-LEF                 the abstract: L outline, signal pins on M4 and M5, supply
-                    pins on the M9 straps, obstructions on M1 to M9
-Liberty             timing at SS and at FF, each written in a session with
-                    that corner alone and from constraints without a driving
-                    cell, so that the clock port's driver is not counted twice
-netlist             Verilog of the final design, scan flops included
-SPEF                extracted parasitics at the slow and the fast corner
-SDC                 the ``func`` and ``shift`` modes
-trunk report        insertion at each regional gate, arrival spread at each
-                    region's flops and SRAM clock pins, gated flop share
+database            ``6_final.odb``, the routed OpenROAD database after the
+                    ECO stages
+DEF                 ``6_final.def`` of the same database
+GDS                 ``6_final.gds``, the layout merged with the kit's cells;
+                    the SRAMs are empty cells with their abstract only
+netlist             ``6_final.v``, scan flops included, without tap, fill and
+                    decap cells
+SPEF                ``6_final.spef``, the flow's own extraction; sign-off
+                    extracts its own for each corner
+SDC                 ``constraints/func.sdc`` and ``constraints/shift.sdc``
+trunk report        ``scripts/trunk_report.tcl``: insertion at each regional
+                    gate, arrival spread at each region's flops and SRAM clock
+                    pins, gated flop share
 ==================  ==========================================================
 
-The SRAMs have only a typical timing view and an abstract layout, so timing
-through them, and figures that rest on them, are estimates.
+The LEF abstract and the Liberty views are written from the same final
+database in a step of their own. These notes take no figure from them.
+
+Open items
+----------
+
+The design is not signed off. full-5's ``signoff run`` recorded its timing,
+electrical, LVS, DRC, power and IR checks, but its routing and clock checks
+and our own checks on its database had not finished, so the clock items
+carry full-4's figures. Every miss stands in ``signoff/pending`` with its
+figure, and none is waived.
+
+===========================  ==============================================================  ======
+Item (``signoff/pending``)   Figure                                                          Run
+===========================  ==============================================================  ======
+clock insertion and skew     clk_core 572.7 ps insertion and 256.2 ps skew at SS (406.8 and  full-4
+(``clock_insertion_skew``)   188.0 ps at FF) against 350 and 80 ps
+port register skew           port registers' clock arrival up to 140.2 ps from the mean at   full-4
+(``clocks:port_skew``)       SS against 62.5 ps, 457 of 4,878 over, all in port 7
+clock slew at TT             4 clock pins over 60 ps, worst 144.3 ps, in port 7              full-4
+(``clocks:slew``)
+LVS shorts                   8 shorts, all on wires at SRAM pin columns (5 in full-4)        full-5
+(``lvs:shorts``,
+``routing:shorts``)
+LVS opens                    port 2's and port 3's ``ram_read_data[0]`` do not reach their   full-5
+(``lvs:opens``,              loads from the lowest pin of their SRAM's column; the same two
+``routing:opens``,           nets lack full parasitics and annotation
+``parasitics``,
+``routed_annotation``)
+router violations            156 left after the ECO's detailed route (167 in full-4), all    full-5
+(``routing:rules``)          within 2 um of an SRAM
+DRC                          4 M6 bends at port 7's SRAM pin column and 1 V4 spacing fault   full-5
+(``drc:rule/M6.AUX.3``,      at port 5's, on the 141 of 703 windows that the deck ran on
+``drc:rule/V4.S.1-2-3``)
+slew                         3 pins over 0.32 ns at SS (1 at TT), worst 0.382 ns: the        full-5
+(``electrical:slew``)        inputs of the ECO's buffers on ``scan_out[7]``, ``[3]`` and
+                             ``[5]``
+===========================  ==============================================================  ======
+
+Sign-off timed the ports with the budgets above and met setup and hold in
+both modes at every corner in full-5 (setup +17.0 ps at SS, hold +5.1 ps at
+FF), so the clock misses do not change the budgets. The slew misses are on
+scan outputs, whose shift timing is met. The LVS and DRC faults lie inside
+the block at its SRAM pin columns, away from its boundary.

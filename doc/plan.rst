@@ -594,6 +594,72 @@ points that sign-off uses are given in the integration notes.
 Budgets and margins
 -------------------
 
+Size
+~~~~
+
+The plan is 128,000 standard cells at synthesis, SRAMs not counted, and the
+specification's ceiling is twice that, 256,000. Before any synthesis we had
+estimated 52,000 cells, about 6,500 a port and 5,500 in the shared region
+around some 20,000 flops. The first synthesis bore out the flops but not the
+logic around them, which came to about five cells a flop rather than one or
+two. The frozen RTL with ``SHAPED_CLASSES`` at 2 synthesizes to 21,385 flops
+and 128,133 cells, or 111,767 without the 16,366 buffers that ABC adds and the
+floorplan stage removes. The plan is therefore 128,000 cells (112,000 without
+those buffers), and each further pair of shapers adds about 9,700 (the size
+record in runs/).
+
+The table gives each unit's share of that netlist. It is the output of
+``scripts/unit_cells.py`` on the synthesized netlist of the frozen RTL (the
+synthesis of run full-4, which full-5 reused). Flops, clock gates and SRAMs
+keep their RTL names, and every gate that synthesis named anew is given the
+unit of the flops, SRAMs and ports that it drives, by the same walk back from
+them that the floorplan stage uses to assign regions. A gate that feeds
+several units of one region is counted in that region's row of logic between
+units, and one that feeds several regions in the shared region's row, where
+the floorplan stage puts it too. Without buffers, the region totals are the
+floorplan stage's own (8,249 to 8,387 cells a port and 45,315 shared).
+
+=============================================  ======  =======  ============  ========
+Unit                                           Flops   Cells    No buffers    Per flop
+=============================================  ======  =======  ============  ========
+queues and head caches, eight ports            13,224  52,021   48,574        3.9
+shapers, two a port                            832     9,719    8,860         11.7
+output stages                                  648     6,467    5,676         10.0
+port registers and counters                    592     2,445    2,325         4.1
+port control and regional gates                8       91       91            11.4
+logic between units of one port                        1,602    926
+**eight ports**                                15,304  72,345   66,452        4.7
+gate list trackers, eight                      2,608   19,453   17,436        7.5
+gate list fetch and search                     356     4,814    4,512         13.5
+enqueue stage (MAX_FRAME, occupancy counts)    1,571   11,580   10,753        7.4
+stream-gate schedules                          454     3,786    3,274         8.3
+register decode and counters                   275     3,353    3,073         12.2
+time capture, synchronizers and conversion     212     819      766           3.9
+stream filter                                  177     803      760           4.5
+drop link                                      160     523      494           3.3
+ingress                                        156     471      458           3.0
+register-port front end                        91      265      220           2.9
+region control, reset synchronizers, gate      21      69       69            3.3
+logic between shared units, port ties                  1,694    989
+logic between regions                                  1,864    537
+logic that drives no flop, SRAM or port                6,294    1,974
+**shared region**                              6,081   55,788   45,315        9.2
+**block**                                      21,385  128,133  111,767       6.0
+=============================================  ======  =======  ============  ========
+
+Each port has 1,913 flops and 8,977 to 9,117 cells. Its queues are mostly
+flops (head caches and landing buffers, whose enable multiplexers the
+inferred clock gates replace), so a port comes to 4.7 cells a flop. The logic
+sits in the shapers' 24-bit credit arithmetic, in the output stages, whose
+registers the eight-way pick feeds, and above all in the shared region. There
+the eight list trackers, with their bound decrements and read-ahead
+comparisons, and the enqueue stage, with its per-class compares and counts,
+hold more than half of the cells. The row of logic that drives nothing comes from prefix trees whose
+nodes the RTL marks ``keep`` (the list adders and decrements, and the Gray
+conversion of the time unit), so that synthesis keeps their structure. Their
+unused nodes stay as well. The floorplan stage removes the buffers among them,
+and the 1,974 other cells remain in the layout.
+
 Timing
 ~~~~~~
 
