@@ -169,6 +169,7 @@ check: $(FLOW_OUT)/3_3_place.odb
 	mkdir -p $(LOGS) && FLOW_DIR=$(FLOW_OUT) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 include mk/ci.mk
+include mk/views.mk
 
 
 # Sign-off of the final database, then our own checks for what sign-off does not measure.
@@ -178,11 +179,12 @@ SIGNOFF_FULL_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
 FINAL_DB := $(FLOW_OUT)/results/6_final.odb
 .PHONY: signoff own-checks
-signoff: $(FLOW_OUT)/results/6_final.gds
+signoff: $(FLOW_OUT)/results/6_final.gds views
 	mkdir -p $(LOGS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-test || status=1; \
 	$(MAKE) --no-print-directory selftest-clock || status=1; \
 	exit $$status
 

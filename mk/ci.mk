@@ -10,6 +10,7 @@ CI_FLOW_OUT ?= build/ci
 # The flow part places quickly (PLACE_QUICK) in a folder of its own; its checks do not
 # depend on timing quality, which the full flow ('make place') reports.
 ci: function xcheck unit
+	$(MAKE) --no-print-directory views-test views-selftest VIEWS_UNDER_TEST=views FLOW_OUT=$(CI_FLOW_OUT)
 	PLACE_QUICK=1 $(MAKE) --no-print-directory FLOW_OUT=$(CI_FLOW_OUT) EARLY_OUT=$(SIGNOFF_OUT)/early ci-flow early check selftest
 
 # Bench, coverage, mutants and the design's description, by the sign-off command
