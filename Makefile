@@ -84,7 +84,7 @@ $(FLOW_OUT)/2_5_scan.odb: $(STAMPS)/scan_swap.sha
 floorplan: $(FLOW_OUT)/2_5_scan.odb
 
 # Placement stages
-$(eval $(call stamp,place,$(FLOW_OUT)/2_5_scan.odb flow/place.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,place,$(FLOW_OUT)/2_5_scan.odb flow/place.tcl flow/scan_enable_tree.tcl $(STAGE_COMMON)))
 $(FLOW_OUT)/3_1_gpl.odb: $(STAMPS)/place.sha
 	$(call run_stage,place)
 
@@ -92,7 +92,7 @@ $(eval $(call stamp,scan_stitch,$(FLOW_OUT)/3_1_gpl.odb flow/scan_stitch.tcl $(S
 $(FLOW_OUT)/3_2_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call run_stage,scan_stitch)
 
-$(eval $(call stamp,legalize,$(FLOW_OUT)/3_2_stitch.odb flow/legalize.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,legalize,$(FLOW_OUT)/3_2_stitch.odb flow/legalize.tcl flow/port_buffers.tcl $(STAGE_COMMON)))
 $(FLOW_OUT)/3_3_place.odb: $(STAMPS)/legalize.sha
 	$(call run_stage,legalize)
 
@@ -127,7 +127,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sha
 
 # ECO with new cells on the routed database: delay cells for hold, slew repair, port buffers,
 # and the touched nets routed again
-$(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco.odb flow/eco_route.tcl flow/parasitics.tcl flow/extract.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco.odb flow/eco_route.tcl flow/port_buffers.tcl flow/parasitics.tcl flow/extract.tcl $(STAGE_COMMON)))
 $(FLOW_OUT)/5_4_eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call run_stage,eco_route)
 

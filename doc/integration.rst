@@ -326,28 +326,34 @@ timing met setup and hold in shift mode at every corner in full-5.
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout.
+``make views`` builds every view from the final database into ``views/`` of
+the flow folder, and the small text views are committed in ``views/`` of the
+repository, whose README describes them. Sign-off's ``rebuilt`` check holds
+each committed copy equal to the one just built.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-database            ``6_final.odb``, the routed OpenROAD database after the
-                    ECO stages
-DEF                 ``6_final.def`` of the same database
-GDS                 ``6_final.gds``, the layout merged with the kit's cells;
-                    the SRAMs are empty cells with their abstract only
-netlist             ``6_final.v``, scan flops included, without tap, fill and
-                    decap cells
-SPEF                ``6_final.spef``, the flow's own extraction; sign-off
-                    extracts its own for each corner
-SDC                 ``constraints/func.sdc`` and ``constraints/shift.sdc``
-trunk report        ``scripts/trunk_report.tcl``: insertion at each regional
-                    gate, arrival spread at each region's flops and SRAM clock
-                    pins, gated flop share
-==================  ==========================================================
+==========================  ====================================================
+View                        Content
+==========================  ====================================================
+``eqs.odb``, ``eqs.gds``    the routed database after the ECO stages, and the
+                            layout merged with the kit's cells (the SRAMs are
+                            empty cells with their abstract only)
+``eqs.lef``                 abstract of the L with the notch free: pins on their
+                            layers at their placed positions, M1 to M7
+                            obstructed over the L, M8 straps as obstructions and
+                            VDD and VSS pins on the M9 straps
+``eqs_func_SS.lib`` to FF   timing models of the func mode at SS, TT and FF,
+                            each written in a session of its own from its
+                            corner's extraction, clock ports without a driving
+                            cell, insertion delay included
+``eqs.v``, ``eqs_physical`` final netlist without and with tap, fill and decap
+                            cells
+``parasitics/*.spef``       extraction of the final database at each corner
+``eqs_func.sdc``, shift     both modes' constraints as the timer holds them
+``eqs_trunk.txt``           the trunk report at SS and FF
+==========================  ====================================================
 
-The LEF abstract and the Liberty views are written from the same final
-database in a step of their own. These notes take no figure from them.
+The figures in these notes come from the final database's timing, not from the
+Liberty models. The models carry no on-chip variation derate.
 
 Open items
 ----------

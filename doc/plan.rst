@@ -277,42 +277,56 @@ clk_ptp               8 ns     ``ptp_time`` capture, time-valid flag
 clk_cfg               10 ns    register-port front end
 ====================  =======  ===================================================
 
-clk_core enters on the north edge at the midpoint of the trunk's length. The
-far taps are port 7's at x = 279.5 um on the arm's centre line (y = 103.4 um)
-and port 0's in the leg at (21.8, 37.8) um. A pin at x is equally far from both
-when 279.5 - x = (x - 21.8) + (103.4 - 37.8), that is at x = 117.9 um. The
-trunk drops to the arm's centre line and splits. The east branch runs along the
-arm to port 7, and the west branch runs to the corner and turns down the leg to
-port 0. Both far taps are then about 207 um from the pin. The trunk is routed
-on M6 (along the arm) and M7 (down the leg) at double width and double spacing,
-with repeaters placed by script.
+clk_core enters on the north edge at x = 140.8 um, and a root buffer below the
+pin drives one chain of trunk buffers to each of the nine taps. A tap stands at
+the centre of its region's clock sinks. Its buffer drives the regional gate (an
+ICG behind our wrapper) and the region's free buffer, the gate's ungated
+counterpart. Every chain has the same cells: a head beside the root, one
+repeater and the tap buffer, all BUFx16f in SLVT. A chain runs down from the
+pin to the arm's centre line, along it, and on to its tap. The chains to near
+taps have shorter paths, so their repeater stands aside from the path until the
+chain drives as much wire as the longest one. The tree stage then moves each
+aside repeater in a few passes until every gate's clock pin sees the longest
+chain's arrival within a few picoseconds. The trunk is thus balanced by its
+topology and its wires, with no delay cells. Its nets are routed at double
+width and double spacing.
 
-Nine taps sit at the region centroids: ports 1 to 7 along the arm at x = 43.6 +
-36.3 (p - 0.5) um, port 0 in the leg, and the shared region at the corner at
-about (21.8, 112.2) um. Each tap feeds a regional clock gate (an ICG behind our
-wrapper) and an ungated branch. The ungated branch at the shared tap clocks
-schedule tracking, the ingress skid buffer, the register request synchronizer
-and the list memory. The list memory is on the ungated clock so that list fetch
-goes on while the shared region is stopped. Each other SRAM's clock pin joins
-its region's gated tree. The tree builder makes the leaf trees below the taps.
+The flow builds the tree below each gate itself, in three more stages: middle
+buffers, then a level that holds the region's second clock gates (the enables
+that synthesis inferred inside the units, 26 in each port and 13 in the shared
+region) with a buffer beside them for the registers clocked without one, then
+the leaf buffers with up to 20 sinks each. Every register and SRAM clock pin of
+clk_core thus sees the same eight cells from the pin: root, head, repeater,
+tap, gate, middle, level buffer or second gate, and leaf. Groups are cut from
+the sinks' placed positions. The schedule-tracking flops, the ingress skid
+buffer, the register request synchronizer and the list memory hang on the
+shared region's free branch, so that list fetch goes on while the shared region
+is stopped. In each port the free branch holds only the region's enable
+register. A free buffer is faster than a gate, so a few delay buffers ahead of
+it bring each free branch's mean arrival to the gated one. The tree builder
+makes the trees of clk_ptp and clk_cfg.
+
+A region's tree can only be as compact as its registers. The global placer
+fences each port's cells into the port's tile (see Floorplan), so each tree
+spans one tile.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 The limits are 350 ps of insertion and 80 ps of skew at SS, across all nine
-regions. We budget them as follows.
+regions. We budget them as follows, at the tree stage on placement wires.
 
 ==================================================  ========  ========
 Part                                                Delay     Skew
 ==================================================  ========  ========
-pin to tap along the trunk                          170 ps    30 ps
-ICG                                                 30 ps
-leaf tree below the gate                            130 ps    50 ps
-total at a flop                                     330 ps    80 ps
+pin to the gate's clock pin (root, head, repeater,  175 ps    5 ps
+tap)
+gate to register (gate, middle, level, leaf)        130 ps    50 ps
+margin for extraction and the 5% derate             45 ps     25 ps
+total at a register                                 350 ps    80 ps
 ==================================================  ========  ========
 
-Taps near the pin are padded in their stubs to meet the far ones. The ungated
-branch of each tap is balanced to the gated leaves, so schedule-tracking flops
+The free branches are balanced to the gated leaves, so schedule-tracking flops
 and enable registers count in the skew like any other flop. Registers on port
 paths must also be clocked near the mean arrival, because the port budgets
 count from that mean. Sign-off allows 5% of the period or 30 ps on ASAP7, and
@@ -501,6 +515,18 @@ place-3); per region it reads 61 to 63% in ports 1 to 5, 52% in port 6, 40% in
 port 0, 34% in port 7 and 51% in the shared region, because the placer draws
 the arm's cells towards the shared region (the check counts the cell area
 inside each region's rectangle).
+
+Without a fence the placer drew a thousand of a port's registers out of its
+tile towards the shared region, and the port's tree had to reach them. The
+place stage therefore fences each port's cells into its tile during global
+placement. The placer cannot fence a region of an L-shaped core (it charges
+every fence with the notch and gives it a negative target density), so for
+that stage the die and core become their bounding box, the notch gets rows and
+fixed SRAM-sized blockers, and each port's SRAM joins the port's group, since a
+fence sees only its own members. The fences come off before repair, so that
+buffers added later go anywhere. With them every port tile reads 52 to 54% and
+the shared region 57% after legalization, and no port register lies outside
+its tile (run r1 in runs/tree-1.rst).
 
 Tiles and SRAMs
 ~~~~~~~~~~~~~~~

@@ -1,8 +1,6 @@
 # Routed-database ECO with new cells: what the flavour swaps (flow/eco.tcl) cannot mend
 # - hold misses on paths that are RVT already: a delay cell on the capturing pin;
 # - slew over the Liberty limits on the extracted wires: repair_design;
-# - ports that meet logic without a buffer (the scan ports, stitched after the ports were
-#   buffered): a buffer on the port.
 # The new and resized cells are legalized with every other cell locked, the wires of each net
 # that they touch are destroyed, and those nets alone are routed again: global_route
 # -start_incremental and -end_incremental around the edits, then detailed_route on the
@@ -55,48 +53,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# 1. Ports without a buffer: an input port whose net reaches anything but one buffer, or an
-# output port whose net is driven by anything but a buffer or a tie cell. Hold repair has made some port
-# buffers delay cells (HB), which are buffers too.
-proc is_buffer_master {master} {
-  return [regexp {^(BUF|HB)} [$master getName]]
-}
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  if {[$bterm getName] in $clock_ports} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    if {[llength $iterms] == 1 && [is_buffer_master [[[lindex $iterms 0] getInst] getMaster]]} continue
-  } else {
-    set drivers [lsearch -all -inline -exact -index 1 [lmap iterm $iterms {list $iterm [$iterm getIoType]}] OUTPUT]
-    if {[llength $drivers] == 1 && [is_buffer_master [[[lindex $drivers 0 0] getInst] getMaster]]} continue
-    # An output tied to a constant has no logic to buffer
-    if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0 0] getInst] getMaster] getName]]} continue
-  }
-  set name [$bterm getName]
-  set location [$bterm getFirstPinLocation]
-  set x [ord::dbu_to_microns [lindex $location 1]]
-  set y [ord::dbu_to_microns [lindex $location 2]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -location [list $x $y] -buffer_name eco_port_buf_ -net_name eco_port_net_
-  } else {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
-      -location [list $x $y] -buffer_name eco_port_buf_ -net_name eco_port_net_
-  }
-  set loads [lmap iterm [[$bterm getNet] getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  note "port buffer on $name ([$bterm getIoType]): its net now reaches $loads"
-  incr port_buffers
-}
+# 1. Ports without a buffer: the legalize stage buffers every port, so this only counts
+source flow/port_buffers.tcl
+note "ports without a buffer: [llength [unbuffered_ports]]"
 
 # 2. Slew on the extracted wires
 repair_design
@@ -145,8 +104,8 @@ foreach {pin_name slack} $hold_ends {
           [get_property $pin slack_min] [get_property $pin slack_max]]
   incr hold_cells
 }
-note [format "edits: %d port buffers, %d hold cells; setup %.2f ps, hold %.2f ps before routing" \
-        $port_buffers $hold_cells [sta::worst_slack -max] [sta::worst_slack -min]]
+note [format "edits: %d hold cells; setup %.2f ps, hold %.2f ps before routing" \
+        $hold_cells [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize the new and resized cells alone
 set moved {}

@@ -5,6 +5,10 @@ source flow/open.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 estimate_parasitics -placement
 
+# Scan ports, stitched after buffer_ports ran, get their buffers here, beside the pin
+source flow/port_buffers.tcl
+puts "port buffers: [buffer_unbuffered_ports]"
+
 if {!([info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) == 1)} {
   repair_design
 }

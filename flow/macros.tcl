@@ -20,14 +20,16 @@ proc sram {region_name master_name} {
   return [lindex $found 0]
 }
 
-# Lower-left corner snapped down onto the site and row grid, so each SRAM stays inside its tile
-# The pins are 24 nm squares on M4 along one edge, in rows 48 nm apart. An M5 track on or
-# inside that column gives the router via access points that it cannot use (DRT-0255), so the
-# SRAM steps west by whole sites until the column lies between two M5 tracks. Pins off the M4
-# tracks were left unconnected (DRT-0206), so the SRAM also moves a row down, or up at the
-# core edge, until an M4 track crosses every pin.
+# Lower-left corner snapped down onto the site grid, so each SRAM stays inside its tile
+# The pins are 24 nm squares on M4 along one edge, their centres 0.060 um above the lower
+# edge and a multiple of 0.048 um apart. An M5 track on or inside that column gives the router
+# via access points that it cannot use (DRT-0255), so the SRAM steps west by whole sites until
+# the column lies between two M5 tracks. In y the lower edge goes onto a multiple of 2.160 um
+# (rows of 0.270 and M4 tracks of 0.048 from 0.012), which puts every pin on its own M4 track.
+# Six nanometres off, the router reached every pin from above through a via on the M5 track
+# outside the edge and left about 15 shorts at each SRAM (runs/pin_escape.rst).
 proc place_sram {inst x y orientation} {
-  global dbu macro_halo site_width row_height
+  global dbu macro_halo site_width row_height sram_y_pitch
   set x [format %.3f [expr {floor($x / $site_width + 1e-6) * $site_width}]]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set pin_offset [expr {$orientation eq "MY" ? $width - 0.024 : 0.0}]
@@ -37,14 +39,9 @@ proc place_sram {inst x y orientation} {
     if {$track_offset > 0 && $track_offset < 24} break
     set x [format %.3f [expr {$x - $site_width}]]
   }
-  set y [format %.3f [expr {floor($y / $row_height + 1e-6) * $row_height}]]
-  foreach step {0 -1 1} {
-    set moved [expr {$y + $step * $row_height}]
-    set track_offset [expr {((round($moved * 1000) - 12) % 48 + 48) % 48}]
-    if {$moved >= $::core_margin - 1e-6 && ($track_offset == 0 || $track_offset >= 24)} {
-      set y [format %.3f $moved]
-      break
-    }
+  set y [format %.3f [expr {floor($y / $sram_y_pitch + 1e-6) * $sram_y_pitch}]]
+  if {$y < $::core_margin - 1e-6} {
+    set y [format %.3f [expr {ceil($::core_margin / $sram_y_pitch - 1e-6) * $sram_y_pitch}]]
   }
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -88,6 +85,6 @@ set stream_bottom [expr {$top - $height}]
 set inst [sram shared fakeram7_256x32]
 set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-place_sram $inst [expr {$x1 - $width}] [expr {$stream_bottom - 2 * $macro_halo - $height}] R0
+place_sram $inst [expr {$x1 - $width}] [expr {$stream_bottom - $macro_halo - $height}] R0
 
 write_db $flow_dir/2_3_macros.odb

@@ -2,7 +2,9 @@
 # scan_en reaches every scan flop's SE (over 21,000 pins). The resizer takes hours over a net
 # of that size, so we cluster the pins on a grid, give each cluster a buffer at its centre, and
 # drive those from one buffer per region. The tree is never timed against a clock (scan_en is
-# constant in both modes), only held to the slew and capacitance limits.
+# constant in both modes), only held to the slew and capacitance limits. The placement stage
+# builds it on the seed and again on the placed cells, and the tree stage once more on the
+# final places, so an earlier tree comes out first, with any buffer that repair put in it.
 proc centre_of {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -31,6 +33,40 @@ proc drive_cluster {block name master iterms} {
 set scan_block [ord::get_db_block]
 set scan_dbu [$scan_block getDefUnits]
 set scan_net [$scan_block findNet scan_en]
+
+proc tree_below {net} {
+  set buffers {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      lassign [tree_below [$output getNet]] below_buffers below_pins
+      lappend buffers $inst {*}$below_buffers
+      lappend pins {*}$below_pins
+    } else {
+      lappend pins $iterm
+    }
+  }
+  list $buffers $pins
+}
+
+lassign [tree_below $scan_net] old_buffers scan_pins
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach iterm $scan_pins {
+  if {[$iterm getNet] ne $scan_net} {
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+}
+if {[llength $old_buffers] > 0} {
+  puts "scan_en tree: [llength $old_buffers] buffers of the earlier tree removed"
+}
 set leaf_pitch [expr {round(8.0 * $scan_dbu)}]
 set branch_pitch [expr {round(48.0 * $scan_dbu)}]
 

@@ -41,6 +41,8 @@ for {set port 1} {$port <= 7} {incr port} {
 
 # Macros
 set macro_halo 1.08
+# SRAM lower edges on this pitch put their pins on M4 tracks
+set sram_y_pitch 2.160
 # Back-to-back pairs of arm tiles; port 7's SRAM has no partner and stands against the east edge.
 set arm_pairs {{1 2} {3 4} {5 6}}
 
@@ -74,4 +76,6 @@ set scan_chain_count 12
 set threads 8
 
 # Placement
-set place_density 0.65
+# Inside the fences the shared cells fill 61% of the area that the placer leaves them, and
+# 0.65 gave them little room to converge.
+set place_density 0.72
