@@ -354,6 +354,48 @@ def length_sweep():
     case.save()
 
 
+def guard_next():
+    # Every port: all classes closed for 200 ticks, classes 7 and 6 open for 104, all closed for 100,
+    # then a pair c and c - 1 open for 72. While closed, the higher class of the pair gets a 64-byte
+    # frame and then one that fits the opening with 11 to 17 ticks to spare, and the lower class a
+    # 64-byte frame. The second frame becomes the head as the first commits, and must still go ahead
+    # of the lower class.
+    case = Case("guard_next", 0x1C00)
+    base = 400
+    period = 200 + 104 + 100 + 72
+    pairs = {}
+    for port in range(8):
+        high = 1 + (port + 3) % 7
+        pairs[port] = high
+        case.write(m.ENTRY + 32 * port, m.list_entry(0x00, 200))
+        case.write(m.ENTRY + 32 * port + 1, m.list_entry(0xC0, 104))
+        case.write(m.ENTRY + 32 * port + 2, m.list_entry(0x00, 100))
+        case.write(m.ENTRY + 32 * port + 3, m.list_entry(3 << (high - 1), 72))
+        case.write(m.port_reg(port, m.LIST_LENGTH), 4)
+        case.write(m.port_reg(port, m.LIST_CYCLE), period)
+    case.anchor()
+    for port in range(8):
+        case.set_base(m.port_reg(port, m.LIST_BASE_LOW), base)
+        case.write(m.port_reg(port, m.LIST_CONTROL), 1)
+    for turn, (long_first, long_second) in enumerate(((1980, 1230), (1880, 1130))):
+        start = base + (turn + 1) * period
+        case.wait_until(start + 100)
+        for port in range(8):
+            case.send(64, port, 7)
+            case.send(long_first, port, 7)
+            case.send(64, port, 6)
+        case.wait_until(start + 330)
+        for port in range(8):
+            high = pairs[port]
+            case.send(64, port, high)
+            case.send(long_second, port, high)
+            case.send(64, port, high - 1)
+    case.wait_live(0, 1000)
+    for port in range(8):
+        case.write(m.port_reg(port, m.LIST_CONTROL), 0)
+    case.save()
+
+
 def shapers():
     case = Case("shapers", 0x0700)
     port = 7
@@ -623,8 +665,8 @@ def time_wrap():
 
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
-    for writer in (cqf, guard_direct, guard_long, guard_ahead, guard_latency, all_ports_guard, length_sweep, shapers, shaper_move, drops, backpressure,
-                   time_wrap):
+    for writer in (cqf, guard_direct, guard_long, guard_ahead, guard_latency, all_ports_guard, length_sweep, guard_next, shapers,
+                   shaper_move, drops, backpressure, time_wrap):
         writer()
 
 

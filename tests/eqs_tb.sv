@@ -17,7 +17,10 @@ module eqs_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
-  always #4.0 clk_ptp = ~clk_ptp;
+  // The time-sync unit may hold clk_ptp low
+  bit ptp_clock_stopped = 1'b0;
+
+  always #4.0 clk_ptp = ~clk_ptp & !ptp_clock_stopped;
   always #5.0 clk_cfg = ~clk_cfg;
 
   // Ports of the design
@@ -1727,6 +1730,8 @@ module eqs_tb;
     wait_live(0, 4000, "all_ports_guard");
     run_case("length_sweep");
     wait_live(0, 4000, "length_sweep");
+    run_case("guard_next");
+    wait_live(0, 4000, "guard_next");
     short_entries();
   endtask
 
@@ -1804,6 +1809,35 @@ module eqs_tb;
     reg_write(port_reg(3, R_SHAPER_CONTROL), 32'h0);
   endtask
 
+  // A negative credit keeps recovering at the idle slope after its class has emptied and the port has
+  // nothing else to do
+  task automatic idle_credit();
+    int          first [8];
+    logic [39:0] requested;
+    logic [31:0] value;
+    longint      low;
+    longint      high;
+    for (int p = 0; p < 8; p++) begin
+      reg_write(port_reg(p, R_SHAPER_CONTROL + 1), 32'((512 << 4) | (3 << 1) | 1));
+      first[p] = next_handle;
+      send_random(p, 3, 1500);
+    end
+    wait_live(0, 200, "idle credit");
+    wait_ticks(400);
+    for (int p = 0; p < 8; p++) begin
+      requested = ptp_count;
+      reg_read(port_reg(p, R_SHAPER_CREDIT + 1), value);
+      // 1,520 bytes charged at the commit, 2 bytes back a tick since
+      low = -1520 * 256 + 512 * (sdiff(requested, r_commit_tick[first[p]]) - 6);
+      high = -1520 * 256 + 512 * (sdiff(ptp_count, r_commit_tick[first[p]]) + 4);
+      if (longint'($signed(value)) < low || longint'($signed(value)) > high)
+        fail($sformatf("SHAPER_CREDIT[%0d][1] reads %0d after an idle gap, expected %0d to %0d", p, $signed(value),
+                       low, high));
+    end
+    for (int p = 0; p < 8; p++)
+      reg_write(port_reg(p, R_SHAPER_CONTROL + 1), 32'h0);
+  endtask
+
   task automatic test_shapers();
     start_up(40'd5000);
     run_case("shapers");
@@ -1812,6 +1846,7 @@ module eqs_tb;
     wait_live(0, 4000, "shaper_move");
     every_shaper();
     credit_limit();
+    idle_credit();
   endtask
 
   // Lengths that differ from MAX_FRAME and max_sdu in one bit each, for every class and both directions
@@ -2137,13 +2172,30 @@ module eqs_tb;
                      value, total - clear_low[which], total - clear_high[which]));
   endtask
 
-  // Synchronous clk_core reset in mid-traffic
+  // Synchronous clk_core reset in mid-traffic, driven just after the edge, as from a flop of clk_core
   time acked;
+
+  task automatic core_reset_in_traffic();
+    @(posedge clk_core);
+    #0.05;
+    rst_core_n = 1'b0;
+    $display("rst_core_n asserted after cycle %0d", cycle);
+    #(core_period / 4.0);
+    if (desc_ready !== 1'b0 || tx_valid !== 8'h00 || drop_valid !== 1'b0)
+      fail($sformatf("reset: desc_ready %b tx_valid %b drop_valid %b right after rst_core_n fell", desc_ready,
+                     tx_valid, drop_valid));
+    feeder_on = 1'b0;
+    forget_live();
+    mirror_core_reset();
+    for (int p = 0; p < 8; p++)
+      gate_change(p, ptp_count, 2);
+  endtask
 
   task automatic test_reset_core();
     logic [31:0] value;
     bit err;
     time released;
+    longint released_cycle;
     start_up(40'd5000);
     reg_write(A_STREAM + 16'd5, {7'd0, 1'b1, 1'b1, 3'd2, 3'd2, 2'd0, 14'd200, 1'b1});
     reg_write(port_reg(4, R_DEFAULT_GATES), 32'h0F);
@@ -2160,20 +2212,7 @@ module eqs_tb;
     join_none
     wait_cycles(3000);
 
-    // Driven just after the edge, as from a flop of clk_core
-    @(posedge clk_core);
-    #0.05;
-    rst_core_n = 1'b0;
-    $display("rst_core_n asserted after cycle %0d", cycle);
-    #(core_period / 4.0);
-    if (desc_ready !== 1'b0 || tx_valid !== 8'h00 || drop_valid !== 1'b0)
-      fail($sformatf("reset: desc_ready %b tx_valid %b drop_valid %b right after rst_core_n fell", desc_ready,
-                     tx_valid, drop_valid));
-    feeder_on = 1'b0;
-    forget_live();
-    mirror_core_reset();
-    for (int p = 0; p < 8; p++)
-      gate_change(p, ptp_count, 2);
+    core_reset_in_traffic();
     acked = 0;
     fork
       begin
@@ -2207,10 +2246,43 @@ module eqs_tb;
     join_none
     wait_cycles(2000);
     feeder_on = 1'b0;
+    wait_live(0, 3000, "traffic after core reset");
+
+    // Again in mid-traffic with nothing waiting: a descriptor offered and a register request raised in
+    // the first cycle after the release
+    feeder_on = 1'b1;
+    fork
+      feeder();
+    join_none
+    wait_cycles(1500);
+    core_reset_in_traffic();
+    wait_cycles(40);
+    send(make_desc(16'h7101, 300, 2, 5, 1'b0, 0, 11));
+    @(posedge clk_core);
+    #0.05;
+    rst_core_n = 1'b1;
+    released_cycle = cycle;
+    reg_write(port_reg(6, R_EGRESS_LATENCY), 32'd17);
+    reg_expect(port_reg(6, R_EGRESS_LATENCY), 32'd17, 32'hFFFF_FFFF);
+    wait_live(0, 500, "after the second core reset");
+    $display("second core reset: descriptor taken in cycle %0d after the release, write acknowledged",
+             r_accept_cycle[16'h7101] - released_cycle);
+    reg_write(port_reg(6, R_EGRESS_LATENCY), 32'd10);
     for (int p = 0; p < 8; p++)
       tx_mode[p] = 0;
     drop_mode = 1;
-    wait_live(0, 3000, "traffic after core reset");
+  endtask
+
+  // STATUS polled from the first clk_cfg edge on
+  task automatic valid_within(input int ticks, input string what);
+    logic [39:0] first;
+    logic [31:0] value;
+    first = ptp_count;
+    reg_read(A_STATUS, value);
+    while (value[0] !== 1'b1 && sdiff(ptp_count, first) < ticks)
+      reg_read(A_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("time not valid %0d ticks after %s", ticks, what));
   endtask
 
   // clk_ptp reset alone, with a stepped time
@@ -2263,13 +2335,7 @@ module eqs_tb;
     gate_change(1, ptp_count, int'(1_000_000 / 400 / 6) + 400 + 20);
     for (int s = 0; s < 4; s++)
       m_sched_amb_until[s] = ptp_count + 40'h7F_FFFF_FFFF;
-    @(posedge clk_cfg);
-    tick_before = ptp_count;
-    reg_read(A_STATUS, value);
-    while (value[0] !== 1'b1 && sdiff(ptp_count, tick_before) < 100)
-      reg_read(A_STATUS, value);
-    if (value[0] !== 1'b1)
-      fail("time not valid 100 ticks after the clk_ptp reset");
+    valid_within(100, "the clk_ptp reset");
     tick_before = ptp_count;
     reg_read(A_TIME_LOW, value);
     if (sdiff({tick_before[39:32], value}, tick_before) < -3 || sdiff({tick_before[39:32], value}, ptp_count) > 0)
@@ -2280,6 +2346,29 @@ module eqs_tb;
     // class 5 of port 1 opens only in the list
     send(make_desc(16'h7201, 300, 1, 5, 1'b0, 0, 10));
     wait_live(0, 3000, "after clk_ptp reset");
+
+    // Released while clk_ptp is held low: the capture register cannot load, so time stays invalid
+    // however long clk_core waits, while the queues and links go on
+    #0.37;
+    rst_ptp_n = 1'b0;
+    time_ok = 1'b0;
+    gate_change(1, ptp_count, 4);
+    wait_ticks(4);
+    ptp_clock_stopped = 1'b1;
+    wait (clk_ptp === 1'b0);
+    #20;
+    rst_ptp_n = 1'b1;
+    $display("rst_ptp_n released with clk_ptp stopped at tick %0d", ptp_count);
+    for (int n = 0; n < 5; n++) begin
+      send(make_desc(16'h7202 + n, 100, 3, n, 1'b0, 0, n));
+      wait_cycles(100);
+      reg_expect(A_STATUS, 32'h0, 32'h1);
+    end
+    ptp_clock_stopped = 1'b0;
+    time_ok = 1'b1;
+    gate_change(1, ptp_count, 420);
+    valid_within(100, "clk_ptp restarted");
+    wait_live(0, 3000, "after the stopped clk_ptp");
   endtask
 
   // clk_cfg reset alone during accesses
@@ -2305,6 +2394,7 @@ module eqs_tb;
 
   task automatic test_reset_cfg();
     logic [31:0] value;
+    longint released_cycle;
     start_up(40'd5000);
     for (int e = 0; e < 2; e++)
       reg_write(A_ENTRY + 16'(64 + e), {8'hFF, 24'd100});
@@ -2320,10 +2410,22 @@ module eqs_tb;
     join_none
     wait_ticks(100);
 
-    // A write to a stopped list, cut by the reset; the next access comes in the first cycle after
+    // A write to a stopped list, cut by the reset; the next access and a descriptor come in the first
+    // cycle after. The feeder pauses, so that nothing else is offered then.
+    feeder_on = 1'b0;
+    wait_sent();
     cfg_abort(A_ENTRY + 16'(32 * 4 + 3), 32'h5A00_0123);
+    send(make_desc(16'h7300, 150, 4, 2, 1'b0, 0, 12));
+    released_cycle = cycle;
     m_entry[4][3] = 32'h5A00_0123;
     reg_expect(A_ENTRY + 16'(32 * 4 + 3), 32'h5A00_0123, 32'hFFFF_FFFF);
+    wait_live(0, 500, "after the clk_cfg reset");
+    $display("clk_cfg reset: descriptor taken in cycle %0d after the release",
+             r_accept_cycle[16'h7300] - released_cycle);
+    feeder_on = 1'b1;
+    fork
+      feeder();
+    join_none
     reg_write(A_ENTRY + 16'(32 * 4 + 4), 32'h3300_0077);
     reg_expect(A_ENTRY + 16'(32 * 4 + 4), 32'h3300_0077, 32'hFFFF_FFFF);
 
@@ -2406,6 +2508,166 @@ module eqs_tb;
     list_start_sweep();
     if (ptp_count > 40'h10_0000)
       fail("time did not wrap during the run");
+    start_search();
+  endtask
+
+  // Lists of the start search: class 1 open in the first half of the cycle, class 2 in the second, and
+  // classes 3 and 4 always, also by default
+  task automatic search_list(input int p, input logic [23:0] period);
+    reg_write(A_ENTRY + 16'(32 * p), {8'h1A, 24'(period / 2)});
+    reg_write(A_ENTRY + 16'(32 * p + 1), {8'h1C, 24'(period - period / 2)});
+    reg_write(port_reg(p, R_LIST_LENGTH), 32'd2);
+    reg_write(port_reg(p, R_LIST_CYCLE), 32'(period));
+    reg_write(port_reg(p, R_DEFAULT_GATES), 32'h18);
+  endtask
+
+  // A class 1 frame due at the start and a class 2 frame half a cycle later
+  int search_handles [$];
+
+  task automatic search_frames(input int p, input logic [23:0] period, input logic [39:0] start);
+    for (int c = 1; c <= 2; c++) begin
+      search_handles.push_back(next_handle);
+      r_min_commit[next_handle] = longint'(start + 40'(c == 2 ? period / 2 : 0)) - 2;
+      r_max_commit[next_handle] = longint'(start + 40'(c == 2 ? period / 2 : 0)) + 4;
+      send_random(p, c, 64);
+    end
+  endtask
+
+  task automatic search_done(input string what);
+    wait_live(0, 8000, what);
+    foreach (search_handles[i]) begin
+      r_min_commit[search_handles[i]] = 0;
+      r_max_commit[search_handles[i]] = 0;
+    end
+    search_handles.delete();
+    for (int p = 0; p < 8; p++) begin
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h0);
+      reg_write(port_reg(p, R_DEFAULT_GATES), 32'hFF);
+    end
+    for (int s = 0; s < 4; s++)
+      reg_write(A_SCHED + 16'(4 * s), 32'h0);
+  endtask
+
+  task automatic start_search();
+    logic [39:0] anchor_tick;
+    logic [39:0] bases [8];
+    logic [23:0] periods [8];
+    logic [39:0] sched_base;
+    logic [39:0] started;
+    logic [39:0] first_start;
+    int          long_port;
+    int          long_handle;
+    int          stream_offsets [6] = '{120, 180, 330, 430, 530, 650};
+    int          future_ports [3] = '{0, 5, 6};
+    logic [23:0] far_periods [4] = '{24'hFFFFFD, 24'd1000, 24'd1000, 24'd1000};
+    longint      far_ahead [4];
+
+    // Round r: port 7r steps through 16,000 cycles of 40 ticks and schedule 2r through 16,000 of 3.
+    // Meanwhile the other ports and schedule 2r + 1 reach their bases, and must start exactly there.
+    for (int round = 0; round < 2; round++) begin
+      long_port = 7 * round;
+      for (int p = 0; p < 8; p++) begin
+        periods[p] = (p == long_port) ? 24'd40 : 24'd400;
+        search_list(p, periods[p]);
+      end
+      reg_write(A_STREAM + 16'(72 + round), {7'd0, 1'b1, 1'b1, 3'd4, 3'd3, 2'(2 * round + 1), 14'd2000, 1'b1});
+      reg_write(A_SCHED + 16'(8 * round + 1), 32'd3);
+      reg_write(A_SCHED + 16'(8 * round + 5), 32'd300);
+      anchor_tick = ptp_count + 40'd250;
+      for (int p = 0; p < 8; p++) begin
+        bases[p] = (p == long_port) ? anchor_tick - 40'(16000 * 40 + 17)
+                                    : anchor_tick + 40'(300 + 250 * ((p + 8 - long_port) % 8));
+        set_base(port_reg(p, R_LIST_BASE_LOW), bases[p]);
+      end
+      sched_base = anchor_tick + 40'd700;
+      set_base(A_SCHED + 16'(8 * round + 2), anchor_tick - 40'(16000 * 3 + 1));
+      set_base(A_SCHED + 16'(8 * round + 6), sched_base);
+      reg_write(port_reg(long_port, R_LIST_CONTROL), 32'h1);
+      started = ptp_count;
+      reg_write(A_SCHED + 16'(8 * round), 32'h1);
+      reg_write(A_SCHED + 16'(8 * round + 4), 32'h1);
+      for (int p = 0; p < 8; p++)
+        if (p != long_port)
+          reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+      if (sdiff(ptp_count, anchor_tick) > 200)
+        fail($sformatf("start search: set-up ended %0d ticks after the anchor", sdiff(ptp_count, anchor_tick)));
+      for (int p = 0; p < 8; p++)
+        if (p != long_port)
+          search_frames(p, periods[p], bases[p]);
+      // the long search ends at a whole cycle no later than the bench's bound for one search
+      long_handle = next_handle;
+      search_handles.push_back(long_handle);
+      r_max_commit[long_handle] = longint'(past_start(bases[long_port], periods[long_port], started)) + 8;
+      send_random(long_port, 1, 64);
+      // streams on schedule 2r + 1 in phase 0, phase 1 and phase 0 again of its first two cycles
+      foreach (stream_offsets[i]) begin
+        while (sdiff(ptp_count, sched_base + 40'(stream_offsets[i])) < 0)
+          @(posedge clk_ptp);
+        send(make_desc(new_handle(), 200, long_port, 0, 1'b1, 72 + round, stream_offsets[i]));
+      end
+      search_done($sformatf("start search round %0d", round));
+      $display("start search round %0d: port %0d opened class 1 %0d ticks after its run bit, the last future base %0d",
+               round, long_port, sdiff(r_commit_tick[long_handle], started), sdiff(anchor_tick + 40'd2050, started));
+    end
+
+    // Ports 1 to 3 from bases 6,000 cycles of 3,500 to 3,903 ticks back, started one after the other
+    // behind port 4, whose base lies a million cycles of 5 ticks back and which is stopped 300 ticks
+    // later. All three must start at the same tick, far enough ahead for every search in turn. Ports 0,
+    // 5 and 6 reach their bases in the future meanwhile.
+    periods = '{24'd400, 24'd3500, 24'd3701, 24'd3903, 24'd5, 24'd400, 24'd400, 24'd400};
+    for (int p = 0; p < 7; p++)
+      if (p != 4)
+        search_list(p, periods[p]);
+    reg_write(A_ENTRY + 16'(32 * 4), {8'h18, 24'd5});
+    reg_write(port_reg(4, R_LIST_LENGTH), 32'd1);
+    reg_write(port_reg(4, R_LIST_CYCLE), 32'd5);
+    anchor_tick = ptp_count + 40'd200;
+    first_start = anchor_tick + 40'd4200;
+    for (int p = 1; p <= 3; p++)
+      bases[p] = first_start - 40'(6000 * longint'(periods[p]));
+    bases[4] = anchor_tick - 40'd5_000_000;
+    bases[0] = anchor_tick + 40'd600;
+    bases[5] = anchor_tick + 40'd1500;
+    bases[6] = anchor_tick + 40'd2400;
+    for (int p = 0; p < 7; p++)
+      set_base(port_reg(p, R_LIST_BASE_LOW), bases[p]);
+    reg_write(port_reg(4, R_LIST_CONTROL), 32'h1);
+    for (int p = 1; p <= 3; p++)
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+    foreach (future_ports[i])
+      reg_write(port_reg(future_ports[i], R_LIST_CONTROL), 32'h1);
+    if (sdiff(ptp_count, anchor_tick) > 200)
+      fail($sformatf("start search: set-up ended %0d ticks after the anchor", sdiff(ptp_count, anchor_tick)));
+    for (int p = 0; p < 7; p++)
+      if (p != 4)
+        search_frames(p, periods[p], (p >= 1 && p <= 3) ? first_start : bases[p]);
+    wait_ticks(300);
+    reg_write(port_reg(4, R_LIST_CONTROL), 32'h0);
+    search_done("past bases at once");
+
+    // Bases far ahead: 2^24 + 500, 2^32 + 12,345 and 2^39 - 2,000 ticks, and on port 0 a base about
+    // 2^28 ticks ahead that lies a whole number of its cycles after a tick 300 ticks from now, less
+    // 2^31. None of these lists may start or open class 1.
+    far_ahead[1] = (longint'(1) << 24) + 500;
+    far_ahead[2] = (longint'(1) << 32) + 12345;
+    far_ahead[3] = (longint'(1) << 39) - 2000;
+    if (ptp_count[39:24] != 0)
+      $display("start search: now is %0d, so the base of port 0 is not the pattern intended", ptp_count);
+    for (int p = 0; p < 4; p++)
+      search_list(p, far_periods[p]);
+    far_ahead[0] = 300 + (longint'(1) << 31) - 112 * longint'(far_periods[0]);
+    for (int p = 0; p < 4; p++) begin
+      set_base(port_reg(p, R_LIST_BASE_LOW), ptp_count + 40'(far_ahead[p]));
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+      send_random(p, 1, 64);
+    end
+    wait_ticks(800);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(port_reg(p, R_LIST_CONTROL), 32'h1, 32'h3);
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h0);
+      reg_write(port_reg(p, R_DEFAULT_GATES), 32'hFF);
+    end
+    search_done("bases far ahead");
   endtask
 
   // Regions stop and wake
@@ -2467,6 +2729,10 @@ module eqs_tb;
       "reset_cfg": test_reset_cfg();
       "backpressure": test_backpressure();
       "time_wrap": test_time_wrap();
+      "start_search": begin
+        start_up(40'd5000);
+        start_search();
+      end
       "stop_wake": test_stop_wake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
