@@ -211,4 +211,67 @@ with its own review, are added here in the same form as they are found.
      - medium
      - A timer whose base is due starts directly at that tick; only past
        bases use the search.
-     - a scratch run only; no committed test yet
+     - time_wrap (start_search)
+
+Closure findings
+----------------
+
+Faults of the physical design found in the full runs, each with the run that
+shows its fix. Runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - C1
+     - The placer, guided but not fenced, drew 462 to 1,083 of each port's
+       registers out of the port's tile towards the shared region, and each
+       port's gate then reached them across other tiles (full-4: 572.7 ps of
+       insertion and 256.2 ps of skew).
+     - high
+     - Each port's cells are fenced into its tile during global placement,
+       with the work-arounds that let the placer fence on an L.
+     - r1 (tree-1): 0 to 3 registers outside a tile
+   * - C2
+     - The trunk was a spine with taps hung along it, balanced by chains of
+       BUFx2 delay cells, eleven on port 4's branch (about 190 ps).
+     - high
+     - One chain of equal stages to each tap, the shorter chains lengthened by
+       wire until the gates agree.
+     - r1 (tree-1): no delay cell, gates at 170 to 177 ps
+   * - C3
+     - The skew was paid for in hold: 9,927 hold buffers after the tree, and
+       three HB4xp67 cells (about 490 ps) on full-4's worst setup path.
+     - medium
+     - Leaf trees of equal depth in compact tiles. Open: the shift paths
+       still take most of the hold buffers.
+     - r1 (tree-1): 8,586 hold buffers
+   * - C4
+     - Every pin of nine SRAMs stood 6 nm off its M4 track, so the router
+       reached each from above and left 150 to 170 violations at the pin
+       columns, with shorts and opens in LVS.
+     - high
+     - SRAM lower edges on a multiple of 2.160 um, which puts every pin on
+       its own track.
+     - pin-escape (cut-out, 0 violations); r1 on the die
+   * - C5
+     - The scan ports, stitched after the ports were buffered, got their
+       buffers only in the routed-database ECO, at the pins, so the chains'
+       last flops drove the long wires (3 slew misses in full-5).
+     - medium
+     - The legalization stage buffers every port beside its pin and repairs
+       the wires to the buffers before routing.
+     - r1: 25 port buffers at legalization
+   * - C6
+     - full-3 and full-4 differed from global route on, with the same inputs
+       at 8 threads.
+     - low
+     - Open. Global placement without timing-driven passes gave the same
+       placement twice at 8 threads (two tree-1 trials); the other stages
+       have not been run twice.
+     - none yet

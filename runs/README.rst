@@ -10,7 +10,8 @@ shift paths count. Cell counts leave out the ten SRAMs; area is standard-cell
 area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
-``cts-2.rst`` (the clock trunk), ``route-1.rst`` (global route and the first
+``cts-2.rst`` (the clock trunk), ``tree-1.rst`` (fences, the matched trunk and the flow-built
+leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``route-1.rst`` (global route and the first
 detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
 clean-checkout runs).
 
@@ -49,6 +50,8 @@ full-4    detailed route, iterations 0 to 6                              detail 
 full-4    routed-database ECO, flavour swaps (262 faster, 5 slower)      final      +16.9 ps  0          -3.4 ps    \-        167     \-
 full-4    sign-off, both modes                                           signoff    +16.9 ps  0          -3.4 ps    \-        3       19,218 um2
 full-5    full-4's ECO database, ECO with new cells (489bda8)            final      +17.0 ps  0          +5.1 ps    \-        156     \-
+r1        fences, SRAMs on the M4 grid, port buffers at legalization   placed     +8.9 ps   0          \-         \-        \-      \-
+r1        matched trunk and flow-built leaf trees, repair at SS and FF   tree       +5.3 ps   0          +14.4 ps   \-        \-      \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the

@@ -384,3 +384,19 @@ Not done
   not checked here.
 - Route and final stages are stubs, so the ``odb`` and ``gds`` entries of
   ``signoff/eqs.toml`` point at files that don't exist yet.
+
+What repeats exactly
+--------------------
+
+Thread counts are pinned: every stage runs with ``-threads`` of ``THREADS``
+(8), and ``flow/settings.tcl`` sets the same count for the timer. Two global
+placements of the same netlist at 8 threads, without timing-driven passes,
+whose fences differed only in a way that the placer reduces to the same
+bounding boxes, gave the same place for every instance (runs/tree-1.rst, p3
+and p3b). full-3 and full-4, with the same inputs, already differed at the end
+of the place stage (+9.4 and +9.1 ps of setup), which adds the timing-driven
+passes and repair, and parted clearly at the global-route stage (-18.2 and
+-31.5 ps), which runs the global router with congestion iterations, repair on
+its parasitics, legalization and an incremental route. Which of these steps
+does not repeat has not been tested yet. The test is to run each stage twice
+on one input database and compare the databases.

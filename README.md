@@ -34,13 +34,13 @@ estimates to that extent.
 | Accepted descriptors per 1,000 cycles | at least 995 | 999 | bench, workload |
 | Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | bench, workload |
 | Descriptor in to first beat | at most 10 cycles | 8 | bench, workload and stop_wake |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI, `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tests of 5188903 (26 of 30 and 19 of 20 before them) | `signoff --only design,bench,mutants` on 5188903's bench; CI runs the same check |
 | Line and branch coverage | 90% from RTL freeze | 99.2% of lines, 99.2% of branches | `signoff --only coverage,mutants` on the frozen RTL; CI runs the same checks |
 | Cells | plan 128,000, ceiling 256,000 | 128,133 at synthesis (111,767 without ABC's buffers), 21,385 flops, 277 clock gates, by unit in doc/plan.rst (Size); sign-off's size check passes | synthesis of the frozen RTL |
 | SLVT share of cells | at most 32% | 9.2% of cells (12,333 of 134,134; 8.7% of area) after the routed-database ECO, SLVT clock cells included | full-4 final database, `scripts/clock_checks.tcl` |
 | clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | full-4 final database, `scripts/trunk_report.tcl` |
-| Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. After routing (fill and decap left out): 59.3%, port 7 34.3% to port 4 70.1% | place-4 and full-4 final database, `scripts/check_floorplan.tcl` |
-| Insertion delay, skew per clock | 350 ps, 80 ps | clk_core 572.7 / 256.2 ps at SS, 406.8 / 188.0 ps at FF (missed): port 7 spreads 256.2 ps and port 1 143.0 ps, the other regions 72 to 90 ps; clk_ptp 134.7 / 3.9, clk_cfg 140.3 / 7.7 ps at SS. Sign-off's clocks check: port registers up to 140.2 ps from the mean (at most 62.5), 4 clock pins over 60 ps of slew at TT, all in port 7 | full-4 final database with sign-off's extracted wires (runs/full-4_trunk.txt) |
+| Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. After routing (fill and decap left out): 59.3%, port 7 34.3% to port 4 70.1% | place-4 and full-4 final database, `scripts/check_floorplan.tcl`; with the fences (run r1, legalized): 54.4%, ports 52.2 to 53.5%, shared 56.9% |
+| Insertion delay, skew per clock | 350 ps, 80 ps | clk_core 572.7 / 256.2 ps at SS, 406.8 / 188.0 ps at FF (missed): port 7 spreads 256.2 ps and port 1 143.0 ps, the other regions 72 to 90 ps; clk_ptp 134.7 / 3.9, clk_cfg 140.3 / 7.7 ps at SS. Sign-off's clocks check: port registers up to 140.2 ps from the mean (at most 62.5), 4 clock pins over 60 ps of slew at TT, all in port 7 | full-4 final database with sign-off's extracted wires (runs/full-4_trunk.txt). The flow since 556b153 (fences, matched trunk, flow-built leaf trees) reads clk_core 353.0 / 72.4 ps at SS and 251.2 / 59.9 ps at FF at the tree stage on placement wires (run r1, runs/tree-1.rst); not yet routed |
 | Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +738.4 ps (SS, port 1), hold at least +162.4 ps (FF, shared) | full-4 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
 | Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 136.6 ps at SS, 56.8 ps at FF on extracted wires | full-4 final database, `scripts/clock_checks.tcl` |
 | Static IR drop per rail | at most 3% | VDD 1.74% (11.0 mV), VSS 1.43% (9.0 mV), at the 84 feed points, 45.1 mW at SS on the workload | full-4, `signoff run` (ir, power) |
@@ -54,7 +54,8 @@ placement with its checks (no unconstrained endpoint, no unmatched constraint, l
 macros, every supply connected), `signoff run --early` on the placed database, the
 floorplan and scan check, and a self-test in which each of our own checks fails on a
 bad input (the scan shift and the four-state run on a netlist get a database with a cut
-chain, a cut scan enable and an undriven output). CI takes about 42 minutes.
+chain, a cut scan enable and an undriven output). It also reads the committed views back into a
+small top (`make views-test views-selftest`). CI takes about 42 minutes.
 
 ## Building and signing off
 
@@ -62,9 +63,10 @@ chain, a cut scan enable and an undriven output). CI takes about 42 minutes.
 trees, repair at SS and FF, global and detailed routing, the routed-database ECO and the
 final database to `build/flow/results/6_final.gds`. The ECO has two stages: flavour swaps
 for setup and hold that move no wire (`flow/eco.tcl`), then new cells (`flow/eco_route.tcl`):
-delay cells on the pins that still miss hold, slew repair and buffers on the ports that meet
-logic without one, legalized with every other cell locked, and only the nets that they touch
-routed again. Each stage reruns only when the content of
+delay cells on the pins that still miss hold and slew repair, legalized with every other
+cell locked, and only the nets that they touch routed again. Every port gets its buffer
+beside its pin at legalization, the scan ports included, before the wires to them are
+repaired. Each stage reruns only when the content of
 its inputs changes. `make signoff` adds the whole `signoff run` and our own checks on the
 final database:
 
@@ -79,6 +81,22 @@ final database:
 Each fails when it cannot run, and each is shown failing on a bad input (`make selftest`
 in CI, and `make selftest-clock` within `make signoff`, since the clock checks need a built
 tree).
+
+## Hand-off views
+
+`make views` writes the block's hand-off views from the final database into
+`build/flow/views/`, each in a stage of its own that reruns only when its inputs change:
+the routed database and the GDS, the LEF abstract of the L with the notch free, timing
+models of the func mode at SS, TT and FF (one corner a session), the final netlist with and
+without fill, tap and decap cells, SPEF at each corner, both modes' constraints as the timer
+writes them, and the trunk report at SS and FF. The text views are committed in `views/`,
+whose README describes them; sign-off's `rebuilt` check holds each equal to the one just
+built, and `make views-update` copies a new build there. `make views-test` reads the LEF
+and each model back into a small top and times one path through each interface, and
+`make views-selftest` shows it failing on bad views (both run in CI on the committed
+views). `make signoff` builds the views and runs the read-back test. The committed views
+are full-5's. doc/integration.rst tells chip integration how to place, clock, power and
+verify the block.
 
 ## Tools
 
@@ -100,6 +118,7 @@ Only `signoff run` results that end in SIGNOFF PASS count as signed off.
 | `scripts/` | own checks and small generators |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and run records |
+| `views/` | committed text views of the block for chip integration (`make views`) |
 
 ## Status
 
