@@ -16,10 +16,19 @@ proc chain_flop {index position} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   for {set step 0} {$step < $position} {incr step} {
     set flop ""
+    set buffer ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set flop [$iterm getInst]
+      } elseif {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
       }
+    }
+    # Port and hold buffers on the chain are passed through
+    if {$flop eq "" && $buffer ne ""} {
+      set net [[$buffer findITerm Y] getNet]
+      incr step -1
+      continue
     }
     if {$flop eq ""} {
       error "netlist_break: chain $index has fewer than $position flops"
