@@ -554,12 +554,18 @@ halo.
 
 Port 0's SRAM stands in the leg in MY, flush with the west and south edges,
 with its pins facing east into the logic and towards port 0's transmit pins on
-the vertical notch edge. The stream table and list SRAMs stand in R0 at the
-corner, one above the other against the east side of the west end, with the
-stream table at the north edge and their pins facing west into the filter and
-the fetch unit. Stacked with their halos they need 86 um of height. That is
-more than the 73 um of the shared region at the present estimate, so the list
-SRAM reaches about 14 um into port 0's area until the first synthesis fixes S.
+the vertical notch edge. The stream table and list SRAMs stand in MY against
+the west edge of the west end, one above the other, with the stream table at
+the north edge and their pins facing east into the filter and the fetch unit.
+They first stood in R0 against the east side of the west end, at the corner
+with the arm. With the ports fenced into their tiles, every route between the
+shared region and the arm then had to pass them, and over an SRAM only M6
+runs east to west, so global routing overflowed along that side (2,525 after
+ten iterations, all between x = 80 and 100 um, run r1 in runs/tree-1.rst).
+Against the west edge they stand aside from that traffic. Steps to the M5
+grid go east there, since the core edge is in the way west. Every SRAM's
+lower edge lies on a multiple of 2.160 um, so that each pin is on an M4 track
+(runs/pin_escape.rst).
 
 Pins
 ~~~~

@@ -33,11 +33,13 @@ proc place_sram {inst x y orientation} {
   set x [format %.3f [expr {floor($x / $site_width + 1e-6) * $site_width}]]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set pin_offset [expr {$orientation eq "MY" ? $width - 0.024 : 0.0}]
+  # Against the core's west edge the steps go east
+  set direction [expr {$x - 8 * $site_width < $::core_margin - 1e-6 ? 1 : -1}]
   for {set step 0} {$step < 8} {incr step} {
     set pin_nm [expr {round(($x + $pin_offset) * 1000)}]
     set track_offset [expr {(($pin_nm - 12) % 48 + 48) % 48}]
     if {$track_offset > 0 && $track_offset < 24} break
-    set x [format %.3f [expr {$x - $site_width}]]
+    set x [format %.3f [expr {$x + $direction * $site_width}]]
   }
   set y [format %.3f [expr {floor($y / $sram_y_pitch + 1e-6) * $sram_y_pitch}]]
   if {$y < $::core_margin - 1e-6} {
@@ -75,16 +77,17 @@ foreach port {1 2 3 4 5 6 7} {
 set inst [sram port0 fakeram_256x64]
 place_sram $inst $core_margin $core_margin MY
 
-# Stream table and gate lists at the corner of the west end and the arm, stacked, pins west
+# Stream table and gate lists against the west edge of the west end, stacked, pins east
+# At the corner with the arm they stood across every route from the shared region to the
+# ports, which have only M6 over an SRAM, and global routing of the fenced placement
+# overflowed there (2,525 after ten iterations, all at x = 80 to 100 um).
 lassign $region(shared) x0 y0 x1 y1
 set inst [sram shared fakeram7_256x34]
-set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-place_sram $inst [expr {$x1 - $width}] [expr {$top - $height}] R0
+place_sram $inst $core_margin [expr {$top - $height}] MY
 set stream_bottom [expr {$top - $height}]
 set inst [sram shared fakeram7_256x32]
-set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-place_sram $inst [expr {$x1 - $width}] [expr {$stream_bottom - $macro_halo - $height}] R0
+place_sram $inst $core_margin [expr {$stream_bottom - $macro_halo - $height}] MY
 
 write_db $flow_dir/2_3_macros.odb

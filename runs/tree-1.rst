@@ -20,7 +20,8 @@ c0       new trunk and leaf trees on full-5's placement (no fences)          ful
 fence1   fences as odb regions, as the floorplan stage makes them            full-5's ``2_5_scan.odb``
 p3, p3b  fences without the SRAMs in their groups, global placement only     macros on the M4 track grid
 p3c      fences with the work-arounds below, global placement only           macros on the M4 track grid
-r1       the committed flow from ``macros`` to ``cts_repair``                commit 556b153's scripts
+r1       the committed flow from ``macros`` to global route                  commit 556b153's scripts
+r2       r1 with the stream table and list memory against the west edge     this record's last section
 p4       r1's placement, leaf groups cut in proportion (not adopted)         r1's ``3_3_place.odb``
 =======  ==================================================================  =====================================
 
@@ -125,6 +126,35 @@ buffers (full-4: 9,927) and ended at +5.3 ps of setup and +14.4 ps of hold
 against its 15 ps margin. Before it, the worst hold was -29.4 ps at the list
 memory's data input (FF), and the worst setup -218.3 ps at port 7's enable
 register, whose wake terms come from the shared region.
+
+Global route of r1
+------------------
+
+The global-route stage of r1 did not converge: after 50 congestion iterations
+the router took the double spacing off a trunk net and began another 50::
+
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_core_trunk_port0_0_net
+   [INFO GRT-0102] Start extra iteration 1/50
+
+It was stopped there. The same tree database routed with ten iterations and
+congestion allowed shows where::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              658610        282036           42.82%             6 /  1 / 276
+   M4             1011504        411969           40.73%             7 /  0 / 1027
+   M6              723258        189732           26.23%             3 /  0 / 1077
+   Total          5207041       1672831           32.13%            18 / 10 / 2525
+
+All 2,525 overflows lie between x = 80 and 100 um, on the boundary between the
+shared region and port 1's tile, where the stream table and the list memory
+stood in R0 against the east side of the west end (x = 81.5 to 90.4 um, y = 95
+to 180 um). Every route between the shared region and the arm must cross that
+line, and over an SRAM only M6 runs east to west, since the SRAMs obstruct M1
+to M4. Without fences a thousand of each port's registers sat west of the line
+and took much of that traffic inside the shared region. Total demand rose by a
+quarter over full-4 (1.67 against 1.34 million), as the placed wire did. The
+two SRAMs now stand in MY against the west edge of the west end (run r2).
 
 Where the hold buffers go: on r1's tree before repair (both corners, wires from
 placement, ``scan_en`` free), 650 endpoints miss hold, 162 of them scan inputs;

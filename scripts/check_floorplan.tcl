@@ -116,7 +116,7 @@ foreach {inst rect} $macro_boxes {
   if {[string match fakeram_256x64 [[$inst getMaster] getName]]} {
     set want [expr {[dict exists $expected_orient $region_name] ? [dict get $expected_orient $region_name] : "R0 or MY in a pair"}]
   } else {
-    set want R0
+    set want MY
   }
   if {$orient ne $want} {
     fail "$name stands $orient, $want expected"
