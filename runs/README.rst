@@ -52,6 +52,10 @@ full-4    sign-off, both modes                                           signoff
 full-5    full-4's ECO database, ECO with new cells (489bda8)            final      +17.0 ps  0          +5.1 ps    \-        156     \-
 r1        fences, SRAMs on the M4 grid, port buffers at legalization   placed     +8.9 ps   0          \-         \-        \-      \-
 r1        matched trunk and flow-built leaf trees, repair at SS and FF   tree       +5.3 ps   0          +14.4 ps   \-        \-      \-
+r1        global route, stopped after 50 congestion iterations         global rt  \-        \-         \-         2,525     \-      \-
+r2        r1 with the shared SRAMs against the west edge               placed     -2.3 ps   0          \-         \-        \-      \-
+r2        tree and repair                                              tree       +4.5 ps   0          +13.0 ps   \-        \-      \-
+r2        global route and repair                                      global rt  -27.1 ps  -192.8 ps  +6.0 ps    0         \-      \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the
@@ -110,3 +114,10 @@ gives the judged markers of sign-off's DRC (141 of 703 windows) on the
 sign-off row and the router's count elsewhere. full-5 takes full-4's ECO
 database through the ECO stage with new cells (``full-5.rst``): 5 delay cells,
 6 port buffers and slew repair, with the touched nets routed again.
+
+r1 and r2 (``tree-1.rst``) take the fenced placement, the SRAMs on the M4
+track grid and the flow-built clock tree through the tree stage. r1's global
+route overflowed at the shared region's SRAMs, which stood across every route
+to the arm (its overflow is the count after ten iterations with congestion
+allowed), and r2, with those SRAMs against the west edge, routed globally with
+no overflow. Neither was routed in detail.

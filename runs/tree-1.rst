@@ -168,3 +168,46 @@ repair, on routed wires, to cover the rest.
 
 Not done here: routing and extraction of r1's tree, the margin above, and a
 leaf tree that follows the scan chains.
+
+Run r2: the shared SRAMs against the west edge
+----------------------------------------------
+
+r2 is r1's flow with the stream table and the list memory moved to the west
+edge of the west end (commit 481c96e), from ``macros`` to the end of the
+global-route stage (picture ``img/placed_r2.png``, excerpts ``r2_trunk_grt.txt``
+and ``r2_grt_worst.txt``). Global routing converged after 10 congestion
+iterations with no overflow (full-4: 33)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              658761        287074           43.58%             0 /  0 /  0
+   M4             1012005        393256           38.86%             0 /  0 /  0
+   M6              723258        192819           26.66%             0 /  0 /  0
+   Total          5208359       1544668           29.66%             0 /  0 /  0
+
+==================================================  ==============  ==============
+Figure                                              full-4          r2
+==================================================  ==============  ==============
+setup after placement and legalization (ideal)      +9.1 ps         -2.3 ps
+tree stage after repair: setup / hold               -5.6 / -135.1   +4.5 / +13.0
+hold buffers at the tree stage                      9,927           8,592
+global route: overflow, congestion iterations       0, 33           0, 10
+global-route wire                                   1,022,146 um    1,144,812 um
+global-route stage after repair: setup, TNS, hold   -31.5, -538.6,  -27.1, -192.8,
+                                                    -1.6 ps         +6.0 ps
+clk_core at SS, insertion / skew (trunk report)     572.7 / 256.2   353.7 / 71.7
+clk_core at FF                                      406.8 / 188.0   248.8 / 55.9
+==================================================  ==============  ==============
+
+full-4's clock figures are from its final database with sign-off's
+extraction, r2's from the global-route database with wires estimated from
+placement, so they are not alike. The tree-stage figures are the flow's own
+after that stage's repair, worst of SS and FF. full-4's hold of -135.1 ps is
+what its repair could not mend (RSZ-0064, a port 7 scan input).
+
+The worst setup endpoints at global route are the enables of three of the
+shared region's second clock gates (-27.1 ps), which the tree stage moves to
+the centre of their registers, away from the logic that drives their enable,
+and port 0's queue read pointers (-25.8 ps). The tree stage should leave a
+second gate between its enable's driver and its registers. Detailed routing of
+r2 was not started: it takes about 100 minutes, and the pin escape on the die
+is still to be seen there.

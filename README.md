@@ -23,7 +23,9 @@ route-1 and route-2 (detailed route, not finished). full-1 was `make signoff` in
 checkout, resumed in its folder after each flow fix (runs/full-1.rst). full-4 is `make
 signoff` in a clean checkout of commit 6c08b7a, run once from an empty build folder without
 a change: every stage to the GDS, the whole `signoff run` in both modes and our own checks
-(runs/full-4.rst). runs/README.rst has the table of runs.
+(runs/full-4.rst). r1 and r2 took the current flow (fences, the flow-built clock tree, SRAMs on
+the track grid) to the tree stage and to global route (runs/tree-1.rst). runs/README.rst has the
+table of runs.
 The bench, coverage and mutant figures are from the clean-checkout CI run of commit 62b8525.
 The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and are
 estimates to that extent.
@@ -40,7 +42,7 @@ estimates to that extent.
 | SLVT share of cells | at most 32% | 9.2% of cells (12,333 of 134,134; 8.7% of area) after the routed-database ECO, SLVT clock cells included | full-4 final database, `scripts/clock_checks.tcl` |
 | clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | full-4 final database, `scripts/trunk_report.tcl` |
 | Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. After routing (fill and decap left out): 59.3%, port 7 34.3% to port 4 70.1% | place-4 and full-4 final database, `scripts/check_floorplan.tcl`; with the fences (run r1, legalized): 54.4%, ports 52.2 to 53.5%, shared 56.9% |
-| Insertion delay, skew per clock | 350 ps, 80 ps | clk_core 572.7 / 256.2 ps at SS, 406.8 / 188.0 ps at FF (missed): port 7 spreads 256.2 ps and port 1 143.0 ps, the other regions 72 to 90 ps; clk_ptp 134.7 / 3.9, clk_cfg 140.3 / 7.7 ps at SS. Sign-off's clocks check: port registers up to 140.2 ps from the mean (at most 62.5), 4 clock pins over 60 ps of slew at TT, all in port 7 | full-4 final database with sign-off's extracted wires (runs/full-4_trunk.txt). The flow since 556b153 (fences, matched trunk, flow-built leaf trees) reads clk_core 353.0 / 72.4 ps at SS and 251.2 / 59.9 ps at FF at the tree stage on placement wires (run r1, runs/tree-1.rst); not yet routed |
+| Insertion delay, skew per clock | 350 ps, 80 ps | clk_core 572.7 / 256.2 ps at SS, 406.8 / 188.0 ps at FF (missed): port 7 spreads 256.2 ps and port 1 143.0 ps, the other regions 72 to 90 ps; clk_ptp 134.7 / 3.9, clk_cfg 140.3 / 7.7 ps at SS. Sign-off's clocks check: port registers up to 140.2 ps from the mean (at most 62.5), 4 clock pins over 60 ps of slew at TT, all in port 7 | full-4 final database with sign-off's extracted wires (runs/full-4_trunk.txt). The flow since 556b153 (fences, matched trunk, flow-built leaf trees) reads clk_core 353.0 / 72.4 ps at SS and 251.2 / 59.9 ps at FF at the tree stage (run r1), and 353.7 / 71.7 and 248.8 / 55.9 ps at global route (run r2), both on placement wires (runs/tree-1.rst); not yet routed in detail |
 | Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +738.4 ps (SS, port 1), hold at least +162.4 ps (FF, shared) | full-4 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
 | Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 136.6 ps at SS, 56.8 ps at FF on extracted wires | full-4 final database, `scripts/clock_checks.tcl` |
 | Static IR drop per rail | at most 3% | VDD 1.74% (11.0 mV), VSS 1.43% (9.0 mV), at the 84 feed points, 45.1 mW at SS on the workload | full-4, `signoff run` (ir, power) |
@@ -135,19 +137,27 @@ checks passing (equivalence, gate-level simulation, crossings, power, IR drop at
 grid, coverage, mutants among them), setup met, and every miss a row of `signoff/pending`.
 Our own checks ran on its final database, and each is seen failing on a bad input.
 
+Since then the flow fences each port's cells into its tile, builds the clock trunk as
+matched chains and the leaf trees itself, stands the SRAMs on the M4 track grid and the
+shared region's SRAMs against the west edge, and buffers every port at legalization
+(runs/tree-1.rst, runs/pin_escape.rst). Run r2 took that flow to global route: no
+overflow, setup -27.1 ps and hold +6.0 ps on global-route parasitics, clk_core 353.7 ps of
+insertion and 71.7 ps of skew at SS on placement wires. It has not been routed in detail,
+so full-4 and full-5 remain the latest routed and signed-off figures. The hand-off views
+(`make views`), the integration notes and the test work of the hand-off are in.
+
 Open (each with its figure in `signoff/pending`):
 
-- Routing at the SRAM pins. The router leaves 150 to 170 violations, every one within
-  2 um of an SRAM, where pin wires meet the macros' outline and M4 supply stripes; in
-  full-4 they give 5 shorts and 2 opens (the lowest pin of port 2's and port 3's SRAM
-  columns), the parasitics miss and 3 DRC markers. Cutting the M5 straps at port 0's and
-  port 6's columns took full-1's 1,733 violations down to these.
-- Slew: the ECO stage with new cells (`flow/eco_route.tcl`, since 489bda8) closed
-  full-4's hold miss (-3.37 ps) and buffered its five scan ports, and took its 22 slew
-  misses down to 3 (full-5, runs/full-5.rst): the new buffers on scan_out[3], [5] and [7]
-  stand at the ports, so their flops drive the long wires to them. full-5's sign-off had
-  not finished its routing and clock checks, nor its own checks, at hand-in.
-- The clock tree misses 350 ps insertion and 80 ps skew, and sign-off's port skew and
-  clock slew fail in port 7: the leaf trees below the gates, and port registers that
-  the placer draws out of their tiles towards the shared region (1,083 of port 7's 1,915
-  and 826 of port 1's, mostly queue registers; runs/full-4.rst).
+- Detailed routing, extraction and sign-off of the new flow: a clean-checkout
+  `make signoff` of the current commit, which the release waits for.
+- clk_core insertion at SS is 3 to 4 ps over 350 ps on placement wires at the tree
+  and global-route stages (r1, r2); the routed trunk on M6 and M7 at double width
+  should read less, which only extraction will show.
+- Routing at the SRAM pins (full-4, full-5: 150 to 170 router violations, shorts,
+  opens and DRC markers at the pin columns). The cause is found (pins 6 nm off their
+  M4 tracks) and the SRAMs now stand on the track grid, which routed clean in a
+  cut-out; the die has not been routed with it.
+- full-5's three slew misses at the scan-out buffers: the ports are now buffered at
+  legalization, not yet through sign-off.
+- The flow does not yet repeat exactly from global route on (design review C6), so the
+  committed views differ from a new run's until the release run refreshes them.
