@@ -392,7 +392,10 @@ proc build_leaf_tree {driver_net label} {
   foreach second_gate $second_gates {
     $second_gate swapMaster $::second_gate_master
     set gated_net [output_net $second_gate]
-    place_at $second_gate {*}[centre [lmap iterm [sink_pins $gated_net] {pin_xy $iterm}]]
+    # Halfway to its registers' centre: right at the centre its enable came 27 ps late
+    lassign [centre [lmap iterm [sink_pins $gated_net] {pin_xy $iterm}]] sink_x sink_y
+    lassign [pin_xy [pin $second_gate CLK]] gate_x gate_y
+    place_at $second_gate [expr {($gate_x + $sink_x) / 2}] [expr {($gate_y + $sink_y) / 2}]
     foreach input [buffer_groups [sink_pins $gated_net] $::leaf_fanout $::clock_buffer ${label}_leaf] {
       $input connect $gated_net
     }

@@ -211,3 +211,18 @@ and port 0's queue read pointers (-25.8 ps). The tree stage should leave a
 second gate between its enable's driver and its registers. Detailed routing of
 r2 was not started: it takes about 100 minutes, and the pin escape on the die
 is still to be seen there.
+
+A second gate halfway between the place the placer gave it and its registers'
+centre (p5, on r2's placement) read better at the tree
+stage on every count:
+
+================================================  ==============  ==============
+Figure                                            r2              p5
+================================================  ==============  ==============
+latest clk_core register at the tree stage (SS)   355.9 ps        349.5 ps
+setup before the tree stage's repair (TNS)        -833.2 ps       -786.0 ps
+setup / hold after it                             +4.5 / +13.0    +8.8 / +14.1
+hold buffers                                      8,592           8,420
+================================================  ==============  ==============
+
+The flow now places the second gates so. p5 was not taken to global route.

@@ -151,8 +151,9 @@ Open (each with its figure in `signoff/pending`):
 - Detailed routing, extraction and sign-off of the new flow: a clean-checkout
   `make signoff` of the current commit, which the release waits for.
 - clk_core insertion at SS is 3 to 4 ps over 350 ps on placement wires at the tree
-  and global-route stages (r1, r2); the routed trunk on M6 and M7 at double width
-  should read less, which only extraction will show.
+  and global-route stages (r1, r2), and 349.5 ps at the tree stage with the second
+  clock gates placed halfway to their registers (p5); the routed trunk on M6 and M7
+  at double width should read less, which only extraction will show.
 - Routing at the SRAM pins (full-4, full-5: 150 to 170 router violations, shorts,
   opens and DRC markers at the pin columns). The cause is found (pins 6 nm off their
   M4 tracks) and the SRAMs now stand on the track grid, which routed clean in a
