@@ -2172,6 +2172,19 @@ module eqs_tb;
                      value, total - clear_low[which], total - clear_high[which]));
   endtask
 
+  // A descriptor offered in the first cycle after a release must be taken within limit cycles, counted
+  // from the cycle in which the reset input rose
+  task automatic check_first_take(input int h, input longint released_cycle, input int limit, input string what);
+    longint taken;
+    taken = r_accept_cycle[h] - released_cycle;
+    $display("%s: descriptor taken in cycle %0d after the release", what, taken);
+    if (taken < 0 || taken > limit)
+      fail($sformatf("%s: descriptor %05h taken in cycle %0d after the release, limit %0d", what, h, taken, limit));
+  endtask
+
+  // clk_core's own reset passes a synchronizer of up to three stages before the input opens
+  localparam int CORE_RELEASE_CYCLES = 3;
+
   // Synchronous clk_core reset in mid-traffic, driven just after the edge, as from a flop of clk_core
   time acked;
 
@@ -2194,7 +2207,6 @@ module eqs_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     bit err;
-    time released;
     longint released_cycle;
     start_up(40'd5000);
     reg_write(A_STREAM + 16'd5, {7'd0, 1'b1, 1'b1, 3'd2, 3'd2, 2'd0, 14'd200, 1'b1});
@@ -2231,13 +2243,14 @@ module eqs_tb;
     @(posedge clk_core);
     #0.05;
     rst_core_n = 1'b1;
-    released = $time;
+    released_cycle = cycle;
     $display("rst_core_n released after cycle %0d", cycle);
     wait (acked != 0);
     cfg_access(1'b0, port_reg(4, R_DEFAULT_GATES), 32'h0, value, err);
     if (value !== 32'hFF || err)
       fail($sformatf("DEFAULT_GATES after core reset reads %08h", value));
     wait_live(0, 500, "after core reset");
+    check_first_take(16'h7100, released_cycle, CORE_RELEASE_CYCLES, "first core reset");
     reg_expect(A_ACCEPT, 32'd1, 32'hFFFF_FFFF);
 
     feeder_on = 1'b1;
@@ -2265,8 +2278,7 @@ module eqs_tb;
     reg_write(port_reg(6, R_EGRESS_LATENCY), 32'd17);
     reg_expect(port_reg(6, R_EGRESS_LATENCY), 32'd17, 32'hFFFF_FFFF);
     wait_live(0, 500, "after the second core reset");
-    $display("second core reset: descriptor taken in cycle %0d after the release, write acknowledged",
-             r_accept_cycle[16'h7101] - released_cycle);
+    check_first_take(16'h7101, released_cycle, CORE_RELEASE_CYCLES, "second core reset");
     reg_write(port_reg(6, R_EGRESS_LATENCY), 32'd10);
     for (int p = 0; p < 8; p++)
       tx_mode[p] = 0;
@@ -2278,9 +2290,11 @@ module eqs_tb;
     logic [39:0] first;
     logic [31:0] value;
     first = ptp_count;
-    reg_read(A_STATUS, value);
-    while (value[0] !== 1'b1 && sdiff(ptp_count, first) < ticks)
+    do begin
       reg_read(A_STATUS, value);
+      if (value[31:1] !== 31'd0)
+        fail($sformatf("STATUS reads %08h after %s", value, what));
+    end while (value[0] !== 1'b1 && sdiff(ptp_count, first) < ticks);
     if (value[0] !== 1'b1)
       fail($sformatf("time not valid %0d ticks after %s", ticks, what));
   endtask
@@ -2290,6 +2304,8 @@ module eqs_tb;
     logic [31:0] value;
     logic [39:0] tick_before;
     bit err;
+    longint released_cycle;
+    int ahead;
     start_up(40'd5000);
     for (int e = 0; e < 2; e++)
       reg_write(A_ENTRY + 16'(32 + e), e == 0 ? {8'hF0, 24'd200} : {8'h0F, 24'd200});
@@ -2327,9 +2343,12 @@ module eqs_tb;
     wait_ticks(10);
     reg_expect(A_STATUS, 32'h0, 32'h1);
 
-    // Release, with an access and a descriptor in the first cycle after
+    // Release, with an access and a descriptor in the first cycle after. The descriptor queues behind
+    // the feeder's, which the input keeps taking one a cycle.
     @(posedge clk_ptp);
     rst_ptp_n <= 1'b1;
+    released_cycle = cycle;
+    ahead = send_queue.size();
     send(make_desc(16'h7200, 200, 3, 6, 1'b0, 0, 9));
     time_ok = 1'b1;
     gate_change(1, ptp_count, int'(1_000_000 / 400 / 6) + 400 + 20);
@@ -2341,6 +2360,7 @@ module eqs_tb;
     if (sdiff({tick_before[39:32], value}, tick_before) < -3 || sdiff({tick_before[39:32], value}, ptp_count) > 0)
       fail($sformatf("time valid again but TIME_LOW is %08h, near tick %0d expected", value, tick_before));
     wait_ticks(1500);
+    check_first_take(16'h7200, released_cycle, ahead + 1, $sformatf("clk_ptp reset, %0d queued ahead", ahead));
     reg_expect(port_reg(1, R_LIST_CONTROL), 32'h3, 32'h3);
     feeder_on = 1'b0;
     // class 5 of port 1 opens only in the list
@@ -2420,8 +2440,7 @@ module eqs_tb;
     m_entry[4][3] = 32'h5A00_0123;
     reg_expect(A_ENTRY + 16'(32 * 4 + 3), 32'h5A00_0123, 32'hFFFF_FFFF);
     wait_live(0, 500, "after the clk_cfg reset");
-    $display("clk_cfg reset: descriptor taken in cycle %0d after the release",
-             r_accept_cycle[16'h7300] - released_cycle);
+    check_first_take(16'h7300, released_cycle, 1, "clk_cfg reset");
     feeder_on = 1'b1;
     fork
       feeder();
