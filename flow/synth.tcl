@@ -33,7 +33,10 @@ setundef -zero
 
 # Logic
 log_cmd abc {*}$abc_args
+# splitnets adds its new wires in the order of their old wires' addresses, which changes from
+# run to run, and the netlist's cell order followed it. sort puts the wires in name order again.
 splitnets
+sort
 opt_clean -purge
 
 hilomap -singleton \
