@@ -236,6 +236,17 @@ Each transmit port's 34 pins are centred on its tile, so port p + 1 starts
 39.312 um east of port p, and port 0's pins run from south to north on the
 vertical notch edge.
 
+In full-5 the pins lie off the block's own routing tracks: the M5 pins are
+centred on multiples of 48 nm and the M4 pins 3 nm above such a multiple,
+while the block's tracks on both layers run 12 nm from its origin. ASAP7 takes
+wires in the preferred direction only on a track, so the chip places full-5's
+abstract with its origin 12 nm east and 9 nm north of a multiple of 48 nm, as
+``place_macro`` does. Placed that way, a router reached all 528 pins from the
+die edges of a small top with no violation (``make views-route``, described in
+``views/README.rst``). The flow now centres each pin on a track, and from the
+next run on the block goes on the top's 48 nm grid, with every pin 9 to 12 nm
+from the position in the table.
+
 Power
 -----
 

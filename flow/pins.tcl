@@ -21,10 +21,19 @@ proc place_edge_pin {name edge layer_name along} {
   set layer [$tech findLayer $layer_name]
   set width [$layer getWidth]
   set half [expr {$width / 2}]
-  set pitch [expr {round([$layer getPitch])}]
-  set offset [expr {[$layer getOffset]}]
+  # Each pin is centred on one of the block's own tracks, which start 12 nm from the origin
+  # rather than at the layer offset of the technology LEF. ASAP7 takes wires in the preferred
+  # direction only on a track, so a top placed on the same grid reaches no pin off them.
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
   set position [expr {round($along * $dbu)}]
-  set position [expr {(($position - $offset) / $pitch) * $pitch + $offset}]
+  set position [expr {(($position - $origin) / $pitch) * $pitch + $origin}]
   set depth [expr {round($pin_depth * $dbu)}]
   switch $edge {
     west        { set box [list 0 [expr {$position - $half}] $depth [expr {$position + $half}]] }

@@ -117,3 +117,36 @@ views-selftest: $(VIEWS_UNDER_TEST)/eqs.lef $(VIEWS_UNDER_TEST)/eqs_func_SS.lib
 	  > $(SELFTEST_VIEWS)/notch_obstructed.log 2>&1
 	grep -q "^FAIL LEF: M3 obstruction .* in the notch" $(SELFTEST_VIEWS)/notch_obstructed.log
 	@echo "views-selftest: the read-back test failed on each bad view"
+
+# Route test: a top ties every signal pin of the LEF to its own port on the die edge the pin
+# faces and routes them all. It takes about 4 minutes on two threads.
+ROUTE_TEST_OUT := $(VIEWS_TEST_OUT)/route
+ROUTE_THREADS := 2
+route_top_run = env VIEW_LEF=$(1) ROUTE_OUT=$(2) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) tests/views/route_top.tcl
+
+.PHONY: views-route views-route-selftest
+
+views-route: $(VIEWS_UNDER_TEST)/eqs.lef
+	mkdir -p $(ROUTE_TEST_OUT)
+	/usr/bin/time -f "views-route %e s %M kB" -o $(ROUTE_TEST_OUT)/time.txt \
+	  $(call route_top_run,$<,$(ROUTE_TEST_OUT)) 2>&1 | tee $(ROUTE_TEST_OUT)/route_top.log
+	cat $(ROUTE_TEST_OUT)/time.txt
+	grep -q "^route_top: PASS" $(ROUTE_TEST_OUT)/route_top.log
+
+# The route test fails on a pin moved 1 um into the block, under the obstruction, and on a pin
+# moved half a track off the grid
+ROUTE_SELFTEST := $(ROUTE_TEST_OUT)/selftest
+move_pin = env VIEW_IN=$(1) VIEW_OUT=$(ROUTE_SELFTEST)/$(2).lef MOVE_PIN='$(3)' MOVE_BY='$(4)' \
+  $(OPENROAD) -exit -no_init tests/views/move_pin.tcl > $(ROUTE_SELFTEST)/$(2)_lef.log 2>&1
+
+views-route-selftest: $(VIEWS_UNDER_TEST)/eqs.lef
+	mkdir -p $(ROUTE_SELFTEST)
+	$(call move_pin,$<,buried_pin,ptp_time[20],0 -1.0)
+	$(call move_pin,$<,off_track_pin,desc_data[10],0 0.024)
+	! $(call route_top_run,$(ROUTE_SELFTEST)/buried_pin.lef,$(ROUTE_SELFTEST)/buried_pin) \
+	  > $(ROUTE_SELFTEST)/buried_pin.log 2>&1
+	grep -qF "FAIL pin access: no access point for u_eqs/ptp_time[20]" $(ROUTE_SELFTEST)/buried_pin.log
+	! $(call route_top_run,$(ROUTE_SELFTEST)/off_track_pin.lef,$(ROUTE_SELFTEST)/off_track_pin) \
+	  > $(ROUTE_SELFTEST)/off_track_pin.log 2>&1
+	grep -qF "FAIL placement: Couldn't align pin u_eqs/desc_data[10]" $(ROUTE_SELFTEST)/off_track_pin.log
+	@echo "views-route-selftest: the route test failed on each bad abstract"
