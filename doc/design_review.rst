@@ -271,7 +271,20 @@ shows its fix. Runs are recorded in runs/.
      - full-3 and full-4 differed from global route on, with the same inputs
        at 8 threads.
      - low
-     - Open. Global placement without timing-driven passes gave the same
-       placement twice at 8 threads (two tree-1 trials); the other stages
-       have not been run twice.
-     - none yet
+     - Synthesis did not repeat: ``splitnets`` ordered its new wires by
+       address, and the netlist's order changed from run to run. ``sort``
+       after it made two syntheses identical. The stages from placement to
+       global route then gave identical databases twice, and at 3, 4 and 8
+       threads alike. Detailed routing and the later stages have not been
+       run twice.
+     - repeat-1
+   * - C7
+     - The block's pins stood on the layer offsets of the technology LEF, 9
+       to 12 nm off the block's own tracks, so a top placed on the same
+       48 nm grid reached none of them (DRT-0073).
+     - medium
+     - The pins stage centres every pin on a track of its layer. Until a
+       run writes new views, the chip places full-5's abstract 12 nm east
+       and 9 nm north of the grid.
+     - views-route on full-5's abstract: 528 of 528 pins routed, 0
+       violations

@@ -11,7 +11,7 @@ area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
 ``cts-2.rst`` (the clock trunk), ``tree-1.rst`` (fences, the matched trunk and the flow-built
-leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``route-1.rst`` (global route and the first
+leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``route-1.rst`` (global route and the first
 detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
 clean-checkout runs).
 
@@ -50,12 +50,15 @@ full-4    detailed route, iterations 0 to 6                              detail 
 full-4    routed-database ECO, flavour swaps (262 faster, 5 slower)      final      +16.9 ps  0          -3.4 ps    \-        167     \-
 full-4    sign-off, both modes                                           signoff    +16.9 ps  0          -3.4 ps    \-        3       19,218 um2
 full-5    full-4's ECO database, ECO with new cells (489bda8)            final      +17.0 ps  0          +5.1 ps    \-        156     \-
-r1        fences, SRAMs on the M4 grid, port buffers at legalization   placed     +8.9 ps   0          \-         \-        \-      \-
+r1        fences, SRAMs on the M4 grid, port buffers at legalization     placed     +8.9 ps   0          \-         \-        \-      \-
 r1        matched trunk and flow-built leaf trees, repair at SS and FF   tree       +5.3 ps   0          +14.4 ps   \-        \-      \-
-r1        global route, stopped after 50 congestion iterations         global rt  \-        \-         \-         2,525     \-      \-
-r2        r1 with the shared SRAMs against the west edge               placed     -2.3 ps   0          \-         \-        \-      \-
-r2        tree and repair                                              tree       +4.5 ps   0          +13.0 ps   \-        \-      \-
-r2        global route and repair                                      global rt  -27.1 ps  -192.8 ps  +6.0 ps    0         \-      \-
+r1        global route, stopped after 50 congestion iterations           global rt  \-        \-         \-         2,525     \-      \-
+r2        r1 with the shared SRAMs against the west edge                 placed     -2.3 ps   0          \-         \-        \-      \-
+r2        tree and repair                                                tree       +4.5 ps   0          +13.0 ps   \-        \-      \-
+r2        global route and repair                                        global rt  -27.1 ps  -192.8 ps  +6.0 ps    0         \-      \-
+h5m       p5's tree, hold repair to 5 ps in place of 15 ps               tree       +8.8 ps   0          +4.8 ps    \-        \-      \-
+h5m       global route and repair                                        global rt  +2.2 ps   0          +6.5 ps    0         \-      \-
+rel-1     clean checkout of d6602bc, make signoff, cut off in routing    global rt  +9.8 ps   \-         +10.0 ps   0         \-      \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the

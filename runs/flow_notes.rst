@@ -393,10 +393,17 @@ Thread counts are pinned: every stage runs with ``-threads`` of ``THREADS``
 placements of the same netlist at 8 threads, without timing-driven passes,
 whose fences differed only in a way that the placer reduces to the same
 bounding boxes, gave the same place for every instance (runs/tree-1.rst, p3
-and p3b). full-3 and full-4, with the same inputs, already differed at the end
-of the place stage (+9.4 and +9.1 ps of setup), which adds the timing-driven
-passes and repair, and parted clearly at the global-route stage (-18.2 and
--31.5 ps), which runs the global router with congestion iterations, repair on
-its parasitics, legalization and an incremental route. Which of these steps
-does not repeat has not been tested yet. The test is to run each stage twice
-on one input database and compare the databases.
+and p3b). full-3 and full-4, with the same inputs, already differed at the end of the
+place stage (+9.4 and +9.1 ps of setup) and parted clearly at global route
+(-18.2 and -31.5 ps).
+
+The cause was synthesis (runs/repeat-1.rst). Two syntheses of one RTL gave
+the same cells in a different order, because ``splitnets`` adds its new wires
+in the order of the old wires' addresses in memory, and the placer and every
+later stage follow the netlist's order. With ``sort`` after ``splitnets``
+(57fe141), two syntheses in different checkouts gave identical netlists. From
+one input database, the stages from ``place`` to ``cts_repair`` gave
+identical databases twice at 3 threads and equal to the same stages at 8
+threads, and the ``global_route`` stage gave identical databases twice at 4
+threads. Detailed routing, the ECO stages, the final stage and the views have
+not been run twice.
