@@ -155,7 +155,7 @@ global_connect
 global_route -end_incremental
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt -verbose 1 -droute_end_iter 6
+detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt -verbose 1
 check_antennas -report_file $flow_dir/5_4_antenna.rpt
 
 close $report
