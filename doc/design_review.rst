@@ -236,7 +236,8 @@ shows its fix. Runs are recorded in runs/.
      - high
      - Each port's cells are fenced into its tile during global placement,
        with the work-arounds that let the placer fence on an L.
-     - r1 (tree-1): 0 to 3 registers outside a tile
+     - r1 (tree-1): 0 to 3 registers outside a tile; rel-2 (clean
+       checkout): 5, trunk report PASS at the tree stage
    * - C2
      - The trunk was a spine with taps hung along it, balanced by chains of
        BUFx2 delay cells, eleven on port 4's branch (about 190 ps).
@@ -258,7 +259,9 @@ shows its fix. Runs are recorded in runs/.
      - high
      - SRAM lower edges on a multiple of 2.160 um, which puts every pin on
        its own track.
-     - pin-escape (cut-out, 0 violations); r1 on the die
+     - pin-escape (cut-out, 0 violations); rel-2 on the die: 0
+       violations after iteration 7, no cap; sign-off's LVS and DRC not
+       yet run on it
    * - C5
      - The scan ports, stitched after the ports were buffered, got their
        buffers only in the routed-database ECO, at the pins, so the chains'
@@ -266,7 +269,8 @@ shows its fix. Runs are recorded in runs/.
      - medium
      - The legalization stage buffers every port beside its pin and repairs
        the wires to the buffers before routing.
-     - r1: 25 port buffers at legalization
+     - r1: 25 port buffers at legalization; rel-2: no port without a
+       buffer at the ECO; sign-off's electrical check not yet run on it
    * - C6
      - full-3 and full-4 differed from global route on, with the same inputs
        at 8 threads.
@@ -288,3 +292,12 @@ shows its fix. Runs are recorded in runs/.
        and 9 nm north of the grid.
      - views-route on full-5's abstract: 528 of 528 pins routed, 0
        violations
+   * - C8
+     - The ECO route's detailed route stopped with DRT-1231 on the SE pin of
+       a flop that no edit touched: a delay cell placed beside it had taken
+       the pin's access, and only the edited cells' nets were routed again.
+     - medium
+     - Open. Routing again the nets of every cell within 2 um of the new
+       cells did not help (the same pin failed again), so the pin's access
+       is lost to the placement, not to wires.
+     - rel-2 (runs/rel-2.rst), twice

@@ -11,7 +11,7 @@ area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
 ``cts-2.rst`` (the clock trunk), ``tree-1.rst`` (fences, the matched trunk and the flow-built
-leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``route-1.rst`` (global route and the first
+leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``route-1.rst`` (global route and the first
 detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
 clean-checkout runs).
 
@@ -59,6 +59,11 @@ r2        global route and repair                                        global 
 h5m       p5's tree, hold repair to 5 ps in place of 15 ps               tree       +8.8 ps   0          +4.8 ps    \-        \-      \-
 h5m       global route and repair                                        global rt  +2.2 ps   0          +6.5 ps    0         \-      \-
 rel-1     clean checkout of d6602bc, make signoff, cut off in routing    global rt  +9.8 ps   \-         +10.0 ps   0         \-      \-
+rel-2     clean checkout of dfeecb1, make signoff, no routing cap        placed     +17.0 ps  0          \-         \-        \-      \-
+rel-2     tree and repair                                                tree       +0.5 ps   0          +14.5 ps   \-        \-      \-
+rel-2     global route and repair                                        global rt  -16.7 ps  -38.6 ps   -0.7 ps    0         \-      \-
+rel-2     detailed route, converged after iteration 7                    detail rt  +1.3 ps   \-         -14.9 ps   \-        0       \-
+rel-2     ECO route stopped twice (DRT-1231)                             eco        \-        \-         \-         \-        \-      \-
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the

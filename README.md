@@ -143,13 +143,20 @@ shared region's SRAMs against the west edge, and buffers every port at legalizat
 (runs/tree-1.rst, runs/pin_escape.rst). Run r2 took that flow to global route: no
 overflow, setup -27.1 ps and hold +6.0 ps on global-route parasitics, clk_core 353.7 ps of
 insertion and 71.7 ps of skew at SS on placement wires. It has not been routed in detail,
-so full-4 and full-5 remain the latest routed and signed-off figures. The hand-off views
+so full-4 and full-5 remain the latest routed and signed-off figures. Run rel-2 (`make signoff` in a clean
+checkout of dfeecb1, runs/rel-2.rst) then took it through detailed routing: the trunk report
+passed at the tree stage (clk_core 347.5 / 65.5 ps at SS on placement wires, 5 port registers
+outside their tiles), global route had no overflow, and the router, with no iteration cap,
+converged to 0 violations after iteration 7 in 83 minutes. The routed database read setup
++1.31 ps and hold -14.90 ps; the ECO route put 12 delay cells on hold endpoints and then
+stopped in its detailed route with DRT-1231 (one flop's SE pin beside them without an access
+point), twice, so rel-2 has no final database and no sign-off result. The hand-off views
 (`make views`), the integration notes and the test work of the hand-off are in.
 
 Open (each with its figure in `signoff/pending`):
 
-- Detailed routing, extraction and sign-off of the new flow: a clean-checkout
-  `make signoff` of the current commit, which the release waits for.
+- The ECO route's DRT-1231 (design review C8), then extraction and sign-off of the new
+  flow: a clean-checkout `make signoff` of the current commit, which the release waits for.
 - clk_core insertion at SS is 3 to 4 ps over 350 ps on placement wires at the tree
   and global-route stages (r1, r2), and 349.5 ps at the tree stage with the second
   clock gates placed halfway to their registers (p5); the routed trunk on M6 and M7
@@ -157,7 +164,8 @@ Open (each with its figure in `signoff/pending`):
 - Routing at the SRAM pins (full-4, full-5: 150 to 170 router violations, shorts,
   opens and DRC markers at the pin columns). The cause is found (pins 6 nm off their
   M4 tracks) and the SRAMs now stand on the track grid, which routed clean in a
-  cut-out; the die has not been routed with it.
+  cut-out; rel-2 routed the die with it to 0 router violations, which sign-off's LVS
+  and DRC have not yet judged.
 - full-5's three slew misses at the scan-out buffers: the ports are now buffered at
   legalization, not yet through sign-off.
 - The flow does not yet repeat exactly from global route on (design review C6), so the
