@@ -1,10 +1,11 @@
 # Routed-database ECO with new cells: what the flavour swaps (flow/eco.tcl) cannot mend
 # - hold misses on paths that are RVT already: a delay cell on the capturing pin;
 # - slew over the Liberty limits on the extracted wires: repair_design;
-# The new and resized cells are legalized with every other cell locked, the wires of each net
-# that they touch are destroyed, and those nets alone are routed again: global_route
-# -start_incremental and -end_incremental around the edits, then detailed_route on the
-# database that keeps every other wire.
+# The new and resized cells are legalized with every other cell locked and a free site on
+# either side, the wires of each net that they touch are destroyed, and those nets alone are
+# routed again: global_route -start_incremental and -end_incremental around the edits, then
+# detailed_route on the database that keeps every other wire. A detailed route that stops on
+# a pin without access is mended around that pin and run again (at the end).
 set stage_input 5_3_eco.odb
 set stage_corners {SS FF}
 set ::clock_tree_built 1
@@ -107,7 +108,7 @@ foreach {pin_name slack} $hold_ends {
 note [format "edits: %d hold cells; setup %.2f ps, hold %.2f ps before routing" \
         $hold_cells [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Legalize the new and resized cells alone
+# The new and resized cells
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,47 +116,139 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend moved $inst
-  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-    $inst setPlacementStatus LOCKED
   }
 }
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
-}
 note "[llength $moved] cells new or resized"
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+
+# Legalize the given cells alone, every other cell locked where it stands, each given cell
+# with this many free sites on either side. A delay cell that abutted a flop took the access
+# of the flop's SE pin in rel-2 (DRT-1231 in the ECO's detailed route; design review C8): with
+# a free site between them, the router sees each cell's pins apart from its neighbours'.
+proc legalize_alone {cells padding} {
+  set status {}
+  foreach inst [$::block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $cells {
+    dpl::set_padding_inst $inst $padding $padding
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $cells {
+    dict set status [$inst getName] PLACED
+  }
+  foreach inst [$::block getInsts] {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
   }
 }
 
-# Every net of a new or resized cell is routed again
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+# The wires of every net of the given cells are destroyed, so that those nets are routed
+# again (power and ground excepted)
+proc destroy_wires {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  return [dict size $nets]
 }
-note "[dict size $touched] nets routed again"
+
+legalize_alone $moved 1
+note "[destroy_wires $moved] nets routed again"
 
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 global_route -end_incremental
 
+# The cell that a stopped detailed route names: the first word of its message that reads as
+# instance/terminal or as an instance of this block; "" when none does.
+proc named_inst {message} {
+  foreach word [regexp -all -inline {\S+} $message] {
+    set word [string trimright [string trimleft $word "('\""] ".,:;)'\""]
+    set slash [string last "/" $word]
+    set names [list $word]
+    if {$slash > 0} {
+      lappend names [string range $word 0 [expr {$slash - 1}]]
+    }
+    foreach name $names {
+      # The database keeps a bracket that is no bus index escaped
+      set plain [string map {\\ ""} $name]
+      foreach spelling [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+        set inst [$::block findInst $spelling]
+        if {$inst ne "NULL"} {
+          return $inst
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Detailed route. Where it stops on a pin without an access point (DRT-1231), or on another
+# error that names a cell, the new or resized cells within 3 um of that cell are legalized
+# again with three free sites on either side, the wires of their nets and of that cell's nets
+# are destroyed, and the route runs again; at most three tries, each written to the report.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt -verbose 1
+set tries 3
+for {set try 1} {$try <= $tries} {incr try} {
+  # A caught error holds only the message's number: its text is read back from the log
+  set try_log $flow_dir/5_4_eco_route_try$try.log
+  if {![catch {tee -file $try_log [list detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt \
+                                     -verbose 1]} code]} {
+    note "detailed route: complete at try $try"
+    break
+  }
+  set message $code
+  set log [open $try_log]
+  foreach line [split [read $log] "\n"] {
+    if {[string match {*\[ERROR*} $line]} {
+      set message $line
+    }
+  }
+  close $log
+  note "detailed route, try $try, stopped: $message"
+  set stuck [named_inst $message]
+  if {$stuck eq "" || $try == $tries} {
+    close $report
+    error "eco_route: detailed route stopped at try $try: $message"
+  }
+  lassign [list [[$stuck getBBox] xMin] [[$stuck getBBox] yMin] [[$stuck getBBox] xMax] \
+             [[$stuck getBBox] yMax]] x0 y0 x1 y1
+  set reach [ord::microns_to_dbu 3.0]
+  set near {}
+  foreach inst $moved {
+    set box [$inst getBBox]
+    if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
+        [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+      lappend near $inst
+    }
+  }
+  note "[$stuck getName]: [llength $near] new or resized cells within 3 um legalized again"
+  remove_fillers
+  global_route -start_incremental
+  if {[llength $near] > 0} {
+    legalize_alone $near 3
+  }
+  note "[destroy_wires [concat [list $stuck] $near]] nets routed again"
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+}
 check_antennas -report_file $flow_dir/5_4_antenna.rpt
 
 close $report
