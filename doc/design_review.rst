@@ -279,9 +279,11 @@ shows its fix. Runs are recorded in runs/.
        address, and the netlist's order changed from run to run. ``sort``
        after it made two syntheses identical. The stages from placement to
        global route then gave identical databases twice, and at 3, 4 and 8
-       threads alike. Detailed routing and the later stages have not been
-       run twice.
-     - repeat-1
+       threads alike. rel-3, in a later session, repeated rel-2 from the
+       clean checkout through the eco stage: the same trunk report, global
+       route figures, detailed-route violation counts at every iteration
+       and ECO figures.
+     - repeat-1; rel-3 against rel-2
    * - C7
      - The block's pins stood on the layer offsets of the technology LEF, 9
        to 12 nm off the block's own tracks, so a top placed on the same
@@ -294,10 +296,36 @@ shows its fix. Runs are recorded in runs/.
        violations
    * - C8
      - The ECO route's detailed route stopped with DRT-1231 on the SE pin of
-       a flop that no edit touched: a delay cell placed beside it had taken
-       the pin's access, and only the edited cells' nets were routed again.
+       ``u_gcl.g_tracker[1].u_tracker.next_base[0]``, a flop that no edit
+       touched and that had no new or resized cell within 3 um (rel-2
+       twice, rel-3 once).
      - medium
-     - Open. Routing again the nets of every cell within 2 um of the new
-       cells did not help (the same pin failed again), so the pin's access
-       is lost to the placement, not to wires.
-     - rel-2 (runs/rel-2.rst), twice
+     - The router, started on a database that keeps its wires, takes each
+       routed net's pins in its first iteration from the wires that touch
+       them inside each worker's box, and stops where all access points of
+       such a pin lie outside that box. The stage reads the pin that the
+       error names from the try's log, connects its net again so that the
+       incremental global route gives it guides, destroys its wires and
+       routes again (the remedy in ``signoff help closing``). The new cells
+       keep a free site on either side, a precaution that did not bear on
+       this pin.
+     - rel-3 (runs/rel-3.rst): the second try went through
+   * - C9
+     - The ECO route rerouted the whole die: the database kept the main
+       route's guides on every net, and the router routes every net with
+       guides (rel-3: 40,961 violations after its first iteration against
+       the main route's 40,689, 58 minutes, and sign-off setup -25.94 ps
+       where the routed database had read +1.31 ps).
+     - high
+     - Before each try, the guides of every net that keeps its wires are
+       cleared, so that only the edited nets are routed.
+     - Open: not yet through a run
+   * - C10
+     - rel-3's ECO route left no fill at all: its second round removed the
+       fill and placed it again on the legalizer's stale grid, which placed
+       none, and sign-off's LVS found 16,365 n-wells without a tap.
+     - high
+     - Fill comes out only where cells move, the legalizer runs before it
+       goes back, and the stage counts the fill and stops if less than half
+       of the routed database's comes back.
+     - Open: not yet through a run

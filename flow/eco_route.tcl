@@ -51,6 +51,12 @@ foreach inst [$block getInsts] {
     lappend fill_cells [$master getName]
   }
 }
+set fill_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_before
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -121,9 +127,9 @@ foreach inst [$block getInsts] {
 note "[llength $moved] cells new or resized"
 
 # Legalize the given cells alone, every other cell locked where it stands, each given cell
-# with this many free sites on either side. A delay cell that abutted a flop took the access
-# of the flop's SE pin in rel-2 (DRT-1231 in the ECO's detailed route; design review C8): with
-# a free site between them, the router sees each cell's pins apart from its neighbours'.
+# with this many free sites on either side, so that no new cell abuts a neighbour's pins. A
+# precaution: the DRT-1231 of rel-2 and rel-3 (design review C8) stood on a flop with no new
+# or resized cell within 3 um, and came from the router's start on a routed database (below).
 proc legalize_alone {cells padding} {
   set status {}
   foreach inst [$::block getInsts] {
@@ -166,45 +172,96 @@ proc destroy_wires {cells} {
   return [dict size $nets]
 }
 
+# Fill, counted against what the routed database had: a row left without fill breaks its
+# n-well at every gap (rel-3 lost all fill in a second round, whose filler_placement ran on
+# the legalizer's stale grid and placed none)
+proc place_fill {} {
+  filler_placement $::fill_cells
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr count
+    }
+  }
+  note "$count fill cells (the routed database had $::fill_before)"
+  if {$count < $::fill_before / 2} {
+    close $::report
+    error "eco_route: $count fill cells placed, against $::fill_before before"
+  }
+}
+
+# The router routes every net that has guides, and the database keeps the main route's
+# guides for every net: with them, rel-3's ECO route rerouted the whole die (40,961
+# violations after its first iteration, 58 minutes) and setup moved by 27 ps. Only the nets
+# without wires keep their guides, so that the routed nets keep their wires.
+proc clear_routed_guides {} {
+  set cleared 0
+  set routed 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      incr cleared
+      $net clearGuides
+    } else {
+      incr routed
+    }
+  }
+  note "guides cleared on $cleared routed nets; $routed nets without wires to route"
+}
+
 legalize_alone $moved 1
 note "[destroy_wires $moved] nets routed again"
 
-filler_placement $fill_cells
+place_fill
 check_placement -verbose
 global_connect
 global_route -end_incremental
 
-# The cell that a stopped detailed route names: the first word of its message that reads as
-# instance/terminal or as an instance of this block; "" when none does.
-proc named_inst {message} {
+# The pin that a stopped detailed route names: the first word of its message that reads as
+# instance/terminal, or as an instance, of this block, as {instance terminal}; terminal is ""
+# where the word names no terminal of the instance, and the list is empty where no word fits.
+proc named_pin {message} {
   foreach word [regexp -all -inline {\S+} $message] {
     set word [string trimright [string trimleft $word "('\""] ".,:;)'\""]
     set slash [string last "/" $word]
-    set names [list $word]
+    set names [list [list $word ""]]
     if {$slash > 0} {
-      lappend names [string range $word 0 [expr {$slash - 1}]]
+      set names [linsert $names 0 [list [string range $word 0 [expr {$slash - 1}]] \
+                                     [string range $word [expr {$slash + 1}] end]]]
     }
-    foreach name $names {
+    foreach pair $names {
+      lassign $pair name term
       # The database keeps a bracket that is no bus index escaped
       set plain [string map {\\ ""} $name]
       foreach spelling [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
         set inst [$::block findInst $spelling]
         if {$inst ne "NULL"} {
-          return $inst
+          if {$term ne "" && [$inst findITerm $term] eq "NULL"} {
+            set term ""
+          }
+          return [list $inst $term]
         }
       }
     }
   }
-  return ""
+  return {}
 }
 
-# Detailed route. Where it stops on a pin without an access point (DRT-1231), or on another
-# error that names a cell, the new or resized cells within 3 um of that cell are legalized
-# again with three free sites on either side, the wires of their nets and of that cell's nets
-# are destroyed, and the route runs again; at most three tries, each written to the report.
+# Detailed route. On a database that keeps its wires, the router's first iteration takes each
+# routed net's pins from the wires that touch them inside each worker's box, and stops with
+# DRT-1231 where all access points of such a pin lie outside that box, on nets that no edit
+# touched (rel-2, rel-3: the SE pin of one flop, design review C8). Where it stops on an error
+# that names a pin, that pin's net (every net of the cell where no terminal is named) is
+# connected again, so that the incremental global route gives it guides, and its wires are
+# destroyed; the new or resized cells within 3 um of the cell are legalized again with three
+# free sites on either side and their nets routed again too. Then the route runs again; at
+# most five tries, each written to the report.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set tries 3
+set tries 5
 for {set try 1} {$try <= $tries} {incr try} {
+  clear_routed_guides
   # A caught error holds only the message's number: its text is read back from the log
   set try_log $flow_dir/5_4_eco_route_try$try.log
   if {![catch {tee -file $try_log [list detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt \
@@ -221,10 +278,21 @@ for {set try 1} {$try <= $tries} {incr try} {
   }
   close $log
   note "detailed route, try $try, stopped: $message"
-  set stuck [named_inst $message]
-  if {$stuck eq "" || $try == $tries} {
+  set named [named_pin $message]
+  if {[llength $named] == 0 || $try == $tries} {
     close $report
     error "eco_route: detailed route stopped at try $try: $message"
+  }
+  lassign $named stuck term
+  if {$term ne ""} {
+    set stuck_iterms [list [$stuck findITerm $term]]
+  } else {
+    set stuck_iterms {}
+    foreach iterm [$stuck getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend stuck_iterms $iterm
+      }
+    }
   }
   lassign [list [[$stuck getBBox] xMin] [[$stuck getBBox] yMin] [[$stuck getBBox] xMax] \
              [[$stuck getBBox] yMax]] x0 y0 x1 y1
@@ -237,14 +305,31 @@ for {set try 1} {$try <= $tries} {incr try} {
       lappend near $inst
     }
   }
-  note "[$stuck getName]: [llength $near] new or resized cells within 3 um legalized again"
-  remove_fillers
+  # Fill comes out only where cells move, and the legalizer runs before it goes back
+  if {[llength $near] > 0} {
+    remove_fillers
+  }
   global_route -start_incremental
   if {[llength $near] > 0} {
     legalize_alone $near 3
   }
-  note "[destroy_wires [concat [list $stuck] $near]] nets routed again"
-  filler_placement $fill_cells
+  set nets 0
+  foreach iterm $stuck_iterms {
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr nets
+  }
+  note "[$stuck getName] [expr {$term eq "" ? "(every terminal)" : $term}]: $nets nets\
+        and [llength $near] new or resized cells within 3 um ([destroy_wires $near] nets)\
+        routed again"
+  if {[llength $near] > 0} {
+    place_fill
+  }
   check_placement -verbose
   global_connect
   global_route -end_incremental
