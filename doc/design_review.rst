@@ -314,8 +314,8 @@ shows its fix. Runs are recorded in runs/.
      - The ECO route rerouted the whole die: the database kept the main
        route's guides on every net, and the router routes every net with
        guides (rel-3: 40,961 violations after its first iteration against
-       the main route's 40,689, 58 minutes, and sign-off setup -25.94 ps
-       where the routed database had read +1.31 ps).
+       the main route's 40,689, 58 minutes), so the wires signed off were
+       not those on which the ECO had judged its edits.
      - high
      - Before each try, the guides of every net that keeps its wires are
        cleared, so that only the edited nets are routed.
@@ -328,4 +328,13 @@ shows its fix. Runs are recorded in runs/.
      - Fill comes out only where cells move, the legalizer runs before it
        goes back, and the stage counts the fill and stops if less than half
        of the routed database's comes back.
+     - Open: not yet through a run
+   * - C11
+     - The ECO route's slew repair took the HB1xp67 delay cell for three of
+       its eleven buffers; after routing, one drove 26.6 fF at 0.61 ns of
+       slew and stood on the worst setup path (rel-3: setup -25.9 ps, and 2
+       pins over the capacitance and 16 over the slew limits in sign-off's
+       electrical check).
+     - high
+     - The delay cells are kept out of the ECO's ``repair_design``.
      - Open: not yet through a run

@@ -64,8 +64,14 @@ global_route -start_incremental
 source flow/port_buffers.tcl
 note "ports without a buffer: [llength [unbuffered_ports]]"
 
-# 2. Slew on the extracted wires
+# 2. Slew on the extracted wires. The delay cells stay out of it: rel-3's repair took
+# HB1xp67 for three of its eleven buffers, and one of them then drove 26.6 fF of routed wire
+# at 0.61 ns of slew, on the worst setup path at sign-off (-25.9 ps) and over the electrical
+# check's capacitance and slew limits.
+set delay_masters [get_lib_cells */HB*]
+set_dont_use $delay_masters
 repair_design
+unset_dont_use $delay_masters
 set slew_after_design [sta::max_slew_violation_count]
 note "repair_design: $slew_after_design pins over their slew limit"
 
@@ -192,8 +198,8 @@ proc place_fill {} {
 
 # The router routes every net that has guides, and the database keeps the main route's
 # guides for every net: with them, rel-3's ECO route rerouted the whole die (40,961
-# violations after its first iteration, 58 minutes) and setup moved by 27 ps. Only the nets
-# without wires keep their guides, so that the routed nets keep their wires.
+# violations after its first iteration, 58 minutes), away from the wires on which the edits
+# were judged. Only the nets without wires keep their guides, so that the others keep theirs.
 proc clear_routed_guides {} {
   set cleared 0
   set routed 0
