@@ -127,7 +127,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sha
 
 # ECO with new cells on the routed database: delay cells for hold, slew repair, port buffers,
 # and the touched nets routed again
-$(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco.odb flow/eco_route.tcl flow/port_buffers.tcl flow/parasitics.tcl flow/extract.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco.odb flow/eco_route.tcl flow/eco_route_detail.tcl flow/port_buffers.tcl flow/parasitics.tcl flow/extract.tcl $(STAGE_COMMON)))
 $(FLOW_OUT)/5_4_eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call run_stage,eco_route)
 

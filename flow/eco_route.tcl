@@ -258,24 +258,25 @@ proc named_pin {message} {
 # Detailed route. On a database that keeps its wires, the router's first iteration takes each
 # routed net's pins from the wires that touch them inside each worker's box, and stops with
 # DRT-1231 where all access points of such a pin lie outside that box, on nets that no edit
-# touched (rel-2, rel-3: the SE pin of one flop, design review C8). Where it stops on an error
-# that names a pin, that pin's net (every net of the cell where no terminal is named) is
-# connected again, so that the incremental global route gives it guides, and its wires are
-# destroyed; the new or resized cells within 3 um of the cell are legalized again with three
-# free sites on either side and their nets routed again too. Then the route runs again; at
-# most five tries, each written to the report.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+# touched (rel-2, rel-3: the SE pin of one flop, design review C8). A router that stops has
+# already taken every wire out of the database, so each try runs in a process of its own
+# (flow/eco_route_detail.tcl) on the database written here, and this one keeps the wires.
+# Where a try stops on an error that names a pin, that pin's net (every net of the cell where
+# no terminal is named) is connected again, so that the incremental global route gives it
+# guides, and its wires are destroyed; the new or resized cells within 3 um of the cell are
+# legalized again with three free sites on either side and their nets routed again too.
+# Then the route runs again; at most five tries, each written to the report.
 set tries 5
 for {set try 1} {$try <= $tries} {incr try} {
   clear_routed_guides
-  # A caught error holds only the message's number: its text is read back from the log
+  write_db $flow_dir/5_4_eco_place.odb
   set try_log $flow_dir/5_4_eco_route_try$try.log
-  if {![catch {tee -file $try_log [list detailed_route -output_drc $flow_dir/5_4_eco_route_drc.rpt \
-                                     -verbose 1]} code]} {
+  set ::env(ECO_ROUTE_TRY) $try
+  if {![catch {exec openroad -exit -no_init flow/eco_route_detail.tcl >& $try_log}]} {
     note "detailed route: complete at try $try"
     break
   }
-  set message $code
+  set message "no error line in $try_log"
   set log [open $try_log]
   foreach line [split [read $log] "\n"] {
     if {[string match {*\[ERROR*} $line]} {
@@ -340,7 +341,4 @@ for {set try 1} {$try <= $tries} {incr try} {
   global_connect
   global_route -end_incremental
 }
-check_antennas -report_file $flow_dir/5_4_antenna.rpt
-
 close $report
-write_db $flow_dir/5_4_eco_route.odb
