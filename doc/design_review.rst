@@ -303,22 +303,26 @@ shows its fix. Runs are recorded in runs/.
      - The router, started on a database that keeps its wires, takes each
        routed net's pins in its first iteration from the wires that touch
        them inside each worker's box, and stops where all access points of
-       such a pin lie outside that box. The stage reads the pin that the
-       error names from the try's log, connects its net again so that the
-       incremental global route gives it guides, destroys its wires and
-       routes again (the remedy in ``signoff help closing``). The new cells
-       keep a free site on either side, a precaution that did not bear on
-       this pin.
+       such a pin lie outside that box. A router that stops has already
+       taken every wire out of its database, so each try runs in a process
+       of its own on a database written before it. Between tries the stage
+       reads the pin that the error names from the try's log, connects its
+       net again so that the incremental global route gives it guides,
+       destroys its wires and routes again (the remedy in ``signoff help
+       closing``). The new cells keep a free site on either side, a
+       precaution that did not bear on this pin.
      - rel-3 (runs/rel-3.rst): the second try went through
    * - C9
      - The ECO route rerouted the whole die: the database kept the main
-       route's guides on every net, and the router routes every net with
-       guides (rel-3: 40,961 violations after its first iteration against
-       the main route's 40,689, 58 minutes), so the wires signed off were
-       not those on which the ECO had judged its edits.
+       route's guides on every net, the router routes every net with guides,
+       and rel-3's first try, which stopped (C8), had taken every wire out
+       of the database before its second (40,961 violations after its first
+       iteration against the main route's 40,689, 58 minutes), so the wires
+       signed off were not those on which the ECO had judged its edits.
      - high
      - Before each try, the guides of every net that keeps its wires are
-       cleared, so that only the edited nets are routed.
+       cleared, so that only the edited nets are routed, and each try runs
+       on a saved database (C8).
      - Open: not yet through a run
    * - C10
      - rel-3's ECO route left no fill at all: its second round removed the
@@ -338,3 +342,17 @@ shows its fix. Runs are recorded in runs/.
      - high
      - The delay cells are kept out of the ECO's ``repair_design``.
      - Open: not yet through a run
+   * - C12
+     - The trunk's balance does not survive routing: the gates, within 6 ps
+       of each other on placement wires (170.8 to 177.0 ps at SS), arrive at
+       150.8 (port 0) to 190.9 ps (shared) on rel-3's extracted wires, and
+       clk_core reads 363.4 ps of insertion and 103.4 ps of skew at SS
+       (263.8 and 86.8 ps at FF) against 350 and 80 ps. Sign-off's port
+       skew passes (45.4 ps, at most 62.5).
+     - high
+     - Open. rel-3's routed trunk came from the ECO's full reroute (C9);
+       rel-3b keeps the main route's wires. To find: how far each branch's
+       routed layers and detours stand from the placement estimate, and
+       a balance judged on global-route parasitics or trunk wires held to
+       their estimated layers.
+     - rel-3 (runs/rel-3_trunk_final.txt)

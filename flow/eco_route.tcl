@@ -200,6 +200,9 @@ proc place_fill {} {
 # guides for every net: with them, rel-3's ECO route rerouted the whole die (40,961
 # violations after its first iteration, 58 minutes), away from the wires on which the edits
 # were judged. Only the nets without wires keep their guides, so that the others keep theirs.
+# Each cleared net's guides are kept here, so that a net whose wires a later try destroys
+# gets them back.
+set saved_guides {}
 proc clear_routed_guides {} {
   set cleared 0
   set routed 0
@@ -209,12 +212,34 @@ proc clear_routed_guides {} {
     }
     if {[$net getWire] ne "NULL"} {
       incr cleared
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                          [$box xMax] [$box yMax] [$guide isCongested]]
+      }
+      if {[llength $guides] > 0} {
+        dict set ::saved_guides [$net getName] $guides
+      }
       $net clearGuides
     } else {
       incr routed
     }
   }
   note "guides cleared on $cleared routed nets; $routed nets without wires to route"
+}
+
+# A net without wires and guides gets back the guides that clear_routed_guides kept
+proc restore_guides {net} {
+  if {[$net getWire] ne "NULL" || [llength [$net getGuides]] > 0 ||
+      ![dict exists $::saved_guides [$net getName]]} {
+    return 0
+  }
+  foreach guide [dict get $::saved_guides [$net getName]] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+  return 1
 }
 
 legalize_alone $moved 1
@@ -261,9 +286,9 @@ proc named_pin {message} {
 # touched (rel-2, rel-3: the SE pin of one flop, design review C8). A router that stops has
 # already taken every wire out of the database, so each try runs in a process of its own
 # (flow/eco_route_detail.tcl) on the database written here, and this one keeps the wires.
-# Where a try stops on an error that names a pin, that pin's net (every net of the cell where
-# no terminal is named) is connected again, so that the incremental global route gives it
-# guides, and its wires are destroyed; the new or resized cells within 3 um of the cell are
+# Where a try stops on an error that names a pin, the wires of that pin's net (of every net
+# of the cell where no terminal is named) are destroyed and the net gets back the guides that
+# it had before they were cleared; the new or resized cells within 3 um of the cell are
 # legalized again with three free sites on either side and their nets routed again too.
 # Then the route runs again; at most five tries, each written to the report.
 set tries 5
@@ -320,25 +345,37 @@ for {set try 1} {$try <= $tries} {incr try} {
   if {[llength $near] > 0} {
     legalize_alone $near 3
   }
-  set nets 0
+  set stuck_nets {}
   foreach iterm $stuck_iterms {
     set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
+    lappend stuck_nets $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr nets
   }
-  note "[$stuck getName] [expr {$term eq "" ? "(every terminal)" : $term}]: $nets nets\
-        and [llength $near] new or resized cells within 3 um ([destroy_wires $near] nets)\
-        routed again"
+  note "[$stuck getName] [expr {$term eq "" ? "(every terminal)" : $term}]:\
+        [llength $stuck_nets] nets and [llength $near] new or resized cells within 3 um\
+        ([destroy_wires $near] nets) routed again"
   if {[llength $near] > 0} {
     place_fill
   }
   check_placement -verbose
   global_connect
   global_route -end_incremental
+  # The incremental global route gives guides only to the nets of cells that moved or
+  # changed; rel-3b's second try found none on the mended pin's net.
+  set restored 0
+  foreach net $stuck_nets {
+    incr restored [restore_guides $net]
+  }
+  foreach inst $near {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        incr restored [restore_guides [$iterm getNet]]
+      }
+    }
+  }
+  note "guides given back to $restored nets"
 }
 close $report

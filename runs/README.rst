@@ -11,7 +11,7 @@ area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
 ``cts-2.rst`` (the clock trunk), ``tree-1.rst`` (fences, the matched trunk and the flow-built
-leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``route-1.rst`` (global route and the first
+leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``rel-3.rst`` (the current flow through sign-off), ``rel-3b.rst`` (rel-3 again from the changed ECO route), ``route-1.rst`` (global route and the first
 detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
 clean-checkout runs).
 
@@ -64,6 +64,9 @@ rel-2     tree and repair                                                tree   
 rel-2     global route and repair                                        global rt  -16.7 ps  -38.6 ps   -0.7 ps    0         \-      \-
 rel-2     detailed route, converged after iteration 7                    detail rt  +1.3 ps   \-         -14.9 ps   \-        0       \-
 rel-2     ECO route stopped twice (DRT-1231)                             eco        \-        \-         \-         \-        \-      \-
+rel-3     clean checkout, flow of 05feed0, make signoff                  detail rt  +1.3 ps   \-         -14.9 ps   \-        0       \-
+rel-3     ECO route: whole die routed again, fill lost                   final      -25.9 ps  -156.6 ps  +5.9 ps    \-        0       \-
+rel-3     signoff run, both modes: SIGNOFF FAIL, 21 checks pass          signoff    -25.9 ps  -156.6 ps  +5.9 ps    \-        2       18,509 um2
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the

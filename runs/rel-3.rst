@@ -1,0 +1,118 @@
+Clean-checkout run of the flow of 05feed0 (rel-3)
+=================================================
+
+rel-3 is ``make signoff SIGNOFF_ARGS=--record THREADS=12`` in a fresh clone with an
+empty build folder, started at 17:53 on 2026-12-22 from 11905f7. During its tree
+stage (18:20) the clone was brought to 05feed0, whose only change is
+``flow/eco_route.tcl``, a stage that had not yet run; every stage thus ran the
+files of 05feed0. The flow's stages pin their own thread count (8,
+``flow/settings.tcl``). The run went through every stage and the whole
+``signoff run`` without a stop: SIGNOFF FAIL. Its causes in the ECO route were
+found from this run and changed in 578d01c, d10aece and 089e012 (design
+review C8 to C11); rel-3b (``rel-3b.rst``) took those changes from the ECO
+route on.
+
+Stages
+------
+
+Wall-clock seconds and peak memory from ``logs/times.txt``. This machine ran
+the stages about twice as fast as rel-2's session did.
+
+=============  =====  =====  ===============================================================
+Stage          s      GB     Result
+=============  =====  =====  ===============================================================
+synth          188    0.8
+floorplan      64     1.1
+pdn            74     1.8
+place          403    1.5
+scan_stitch    21     0.6
+legalize       160    2.5
+cts            164    1.9
+cts_repair     331    2.9
+global_route   490    4.4    no overflow; after repair setup -16.73 ps, hold -0.65 ps
+detail_route   2,776  22.0   0 violations after iteration 7
+eco            202    3.6    no flavour swap; setup +1.31 ps, hold -14.90 ps
+eco_route      3,475  25.1   two tries (below); 0 violations
+final          269    4.3    setup -25.94 ps, hold +5.87 ps (the flow's own report)
+gds            16     1.0
+=============  =====  =====  ===============================================================
+
+Repeatability
+-------------
+
+From the clean checkout to the ECO stage rel-3 repeated rel-2, run in another
+session: the trunk report on the tree stage's database is identical line for
+line (``rel-2_trunk_tree.txt``), global route gave the same 37 hold buffers and
+the same -16.73 / -0.65 ps, the detailed route the same violation count at
+every iteration (40,689, 6,030, 4,158, 116, 9, 1, 1, 0), and the ECO stage the
+same +1.31 / -14.90 ps. Detailed routing thus repeats at 8 threads (design
+review C6).
+
+ECO route
+---------
+
+Its edits were rel-2's: ``repair_design`` 143 to 6 pins over their slew limit
+(11 buffers), 12 delay cells on hold endpoints, hold +3.70 ps before routing,
+23 cells new or resized, each legalized with a free site on either side.
+
+- Try 1 stopped in its first iteration with DRT-1231 on the SE pin of
+  ``u_gcl.g_tracker[1].u_tracker.next_base[0]``, rel-2's pin. No new or
+  resized cell stood within 3 um of that flop, and none of its nets had been
+  edited: the delay-cell cause given in rel-2's record was wrong.
+- Try 2, with the wires of the flop's five nets destroyed, went through.
+- Try 2 routed the whole die: the database keeps the main route's guides on
+  every net, the router routes every net with guides, and the stopped first
+  try had already taken every wire out of the database (found in rel-3b).
+  Try 2's iterations read 40,961, 6,050, 4,513, 130, 1, 1, 0 violations in 33
+  minutes at 24.5 GB, a full route (C9).
+- The second round removed the fill and placed it again on the legalizer's
+  stale grid, which placed none: the routed database had no fill (C10).
+
+Sign-off
+--------
+
+``signoff run`` in both modes: SIGNOFF FAIL, 21 checks passing; failed:
+routing, drc, lvs, parasitics, slack, clocks, electrical; open: rebuilt; not
+applicable: lock, frozen, antenna, levels, record.
+
+- Routing: 0 opens of 129,270 signal nets, 0 shorts, 0 router violations. It
+  fails only on the pending rows, under which nothing fails now (opens,
+  shorts, rules). Parasitics likewise (its pending row).
+- LVS: 0 shorts, 0 opens of 129,272 nets; 16,365 n-wells reach no tap, the
+  missing fill (C10). The shorts and opens rows are stale.
+- DRC (141 of 703 windows, the draw's own seed): 2 markers of M6.W.3 at
+  (130.08, 138.45) and (129.97, 138.45) um; the M6.AUX.3 and V4.S.1-2-3 rows
+  are stale. No ``--seed`` draw was run.
+- Slack: setup -25.94 ps at SS in func, 10 of 43,698 endpoints, 156.6 ps in
+  all, on port 6's queue thresholds; hold +5.87 ps at FF. The worst path
+  (``rel-3_worst.txt``) passes ``wire26256``, an HB1xp67 delay cell that the
+  ECO's slew repair took for a buffer: 0.61 ns of slew and 283 ps (C11).
+- Electrical: 2 pins over the capacitance limit (``wire26256/Y`` 26.59 fF and
+  ``wire26255/Y`` 25.22 fF, at most 23.04 fF, both HB1xp67 of the ECO's
+  repair) and 16 over the slew limit at SS (0.617 ns worst, behind
+  ``wire26256``), 11 at TT, 15 at FF; no port without a buffer (C5).
+- Clocks: port registers at most 45.4 ps from the mean at SS (at most 62.5),
+  0 of 4,883 over, so the port skew row is stale; clock slew at TT 127.5 ps
+  at ``g_port[2].u_port.u_queue.read_pointer[23]``, 8 of 21,385 clock pins
+  over 60 ps.
+- IR drop 2.04% on VDD (12.8 mV) and 1.70% on VSS, power 42.26 mW on the
+  workload at SS: estimates, since the SRAMs' views are typical only.
+- Rebuilt: the committed views are full-5's (pending row), so they differ.
+
+Own checks
+----------
+
+Scan shift PASS (12 chains, 21,379 flops), the four-state checks PASS,
+``scripts/clock_checks.tcl`` PASS (every regional gate's enable closes),
+floorplan and scan targets met, ``views-test`` PASS on the new views. The trunk
+report on the extracted wires FAILS (``rel-3_trunk_final.txt``): clk_core 363.4
+ps of insertion and 103.4 ps of skew at SS, 263.8 and 86.8 ps at FF, against
+347.5 / 65.5 and 242.9 / 50.1 ps on placement wires at the tree stage. The
+gates, which agreed within 6 ps on placement wires (170.8 to 177.0 ps), arrive
+at 150.8 (port 0) to 190.9 ps (shared) on the routed trunk: the trunk's
+balance does not survive routing, which was in this run the ECO's full
+reroute (design review C12). The selftest of the clock checks, the last part of
+``make signoff``, was cut off by a stop command meant for another run; the
+rest had finished.
+
+No views were committed from rel-3.
