@@ -290,8 +290,10 @@ proc named_pin {message} {
 # of the cell where no terminal is named) are destroyed and the net gets back the guides that
 # it had before they were cleared; the new or resized cells within 3 um of the cell are
 # legalized again with three free sites on either side and their nets routed again too.
-# Then the route runs again; at most five tries, each written to the report.
-set tries 5
+# Then the route runs again; at most three tries, each written to the report, and then the
+# whole die (below).
+set tries 3
+set routed 0
 for {set try 1} {$try <= $tries} {incr try} {
   clear_routed_guides
   write_db $flow_dir/5_4_eco_place.odb
@@ -299,6 +301,7 @@ for {set try 1} {$try <= $tries} {incr try} {
   set ::env(ECO_ROUTE_TRY) $try
   if {![catch {exec openroad -exit -no_init flow/eco_route_detail.tcl >& $try_log}]} {
     note "detailed route: complete at try $try"
+    set routed 1
     break
   }
   set message "no error line in $try_log"
@@ -312,8 +315,7 @@ for {set try 1} {$try <= $tries} {incr try} {
   note "detailed route, try $try, stopped: $message"
   set named [named_pin $message]
   if {[llength $named] == 0 || $try == $tries} {
-    close $report
-    error "eco_route: detailed route stopped at try $try: $message"
+    break
   }
   lassign $named stuck term
   if {$term ne ""} {
@@ -377,5 +379,31 @@ for {set try 1} {$try <= $tries} {incr try} {
     }
   }
   note "guides given back to $restored nets"
+}
+
+# Where the tries do not go through, the whole die is routed again from the main route's
+# guides, as rel-3's second try did (33 minutes to 0 violations): every signal and clock wire
+# is destroyed and every net gets its guides back.
+if {!$routed} {
+  set restored 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr restored [restore_guides $net]
+  }
+  note "whole die: every wire destroyed, guides given back to $restored nets"
+  write_db $flow_dir/5_4_eco_place.odb
+  set try_log $flow_dir/5_4_eco_route_full.log
+  set ::env(ECO_ROUTE_TRY) full
+  if {[catch {exec openroad -exit -no_init flow/eco_route_detail.tcl >& $try_log}]} {
+    close $report
+    error "eco_route: the route of the whole die stopped too (see $try_log)"
+  }
+  note "detailed route: complete on the whole die"
 }
 close $report
