@@ -310,8 +310,12 @@ shows its fix. Runs are recorded in runs/.
        net again so that the incremental global route gives it guides,
        destroys its wires and routes again (the remedy in ``signoff help
        closing``). The new cells keep a free site on either side, a
-       precaution that did not bear on this pin.
-     - rel-3 (runs/rel-3.rst): the second try went through
+       precaution that did not bear on this pin. After three tries that
+       stop, the whole die is routed again from the main route's guides.
+       Open: rel-3b's incremental try stopped in its third iteration on a
+       second pin that no edit touched, so the tries alone are not assured.
+     - rel-3: the second try, which routed the whole die, went through;
+       rel-3b: stopped at a second pin (runs/rel-3.rst)
    * - C9
      - The ECO route rerouted the whole die: the database kept the main
        route's guides on every net, the router routes every net with guides,
@@ -323,7 +327,8 @@ shows its fix. Runs are recorded in runs/.
      - Before each try, the guides of every net that keeps its wires are
        cleared, so that only the edited nets are routed, and each try runs
        on a saved database (C8).
-     - Open: not yet through a run
+     - rel-3b: 1,556 guides routed instead of the whole die; no try has
+       yet gone through (C8)
    * - C10
      - rel-3's ECO route left no fill at all: its second round removed the
        fill and placed it again on the legalizer's stale grid, which placed
@@ -332,7 +337,8 @@ shows its fix. Runs are recorded in runs/.
      - Fill comes out only where cells move, the legalizer runs before it
        goes back, and the stage counts the fill and stops if less than half
        of the routed database's comes back.
-     - Open: not yet through a run
+     - rel-3b: 136,367 fill cells back against 136,355; not yet through
+       sign-off
    * - C11
      - The ECO route's slew repair took the HB1xp67 delay cell for three of
        its eleven buffers; after routing, one drove 26.6 fF at 0.61 ns of
@@ -341,7 +347,7 @@ shows its fix. Runs are recorded in runs/.
        electrical check).
      - high
      - The delay cells are kept out of the ECO's ``repair_design``.
-     - Open: not yet through a run
+     - Open: not yet through sign-off
    * - C12
      - The trunk's balance does not survive routing: the gates, within 6 ps
        of each other on placement wires (170.8 to 177.0 ps at SS), arrive at

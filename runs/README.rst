@@ -11,7 +11,7 @@ area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
 ``cts-2.rst`` (the clock trunk), ``tree-1.rst`` (fences, the matched trunk and the flow-built
-leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``rel-3.rst`` (the current flow through sign-off), ``rel-3b.rst`` (rel-3 again from the changed ECO route), ``route-1.rst`` (global route and the first
+leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``rel-3.rst`` (the current flow through sign-off, and its ECO route again as rel-3b and rel-3c), ``route-1.rst`` (global route and the first
 detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
 clean-checkout runs).
 

@@ -9,7 +9,7 @@ files of 05feed0. The flow's stages pin their own thread count (8,
 ``flow/settings.tcl``). The run went through every stage and the whole
 ``signoff run`` without a stop: SIGNOFF FAIL. Its causes in the ECO route were
 found from this run and changed in 578d01c, d10aece and 089e012 (design
-review C8 to C11); rel-3b (``rel-3b.rst``) took those changes from the ECO
+review C8 to C11); rel-3b and rel-3c (below) took those changes from the ECO
 route on.
 
 Stages
@@ -111,8 +111,49 @@ ps of insertion and 103.4 ps of skew at SS, 263.8 and 86.8 ps at FF, against
 gates, which agreed within 6 ps on placement wires (170.8 to 177.0 ps), arrive
 at 150.8 (port 0) to 190.9 ps (shared) on the routed trunk: the trunk's
 balance does not survive routing, which was in this run the ECO's full
-reroute (design review C12). The selftest of the clock checks, the last part of
+reroute (design review C12). The main route's database (``5_2_route.odb``) with
+the flow's own extraction reads the same: 366.1 ps and 106.0 ps at SS, gates at
+151.1 to 193.0 ps (the trunk report run by hand on it, SS and FF). The selftest of the clock checks, the last part of
 ``make signoff``, was cut off by a stop command meant for another run; the
 rest had finished.
 
 No views were committed from rel-3.
+
+ECO route again (rel-3b, rel-3c)
+--------------------------------
+
+rel-3b is ``make signoff`` in a second clone whose build folder holds rel-3's
+files up to the ECO stage (hard links, the later results removed), so that
+only the ECO route and what follows run again. It was started three times, each
+stopped by hand when its ECO route showed the next fault:
+
+- 578d01c (guides cleared on routed nets, fill kept, retries): stopped after
+  its edits, to keep the delay cells out of the slew repair (d10aece, C11).
+- d10aece: try 1 stopped with DRT-1231 on rel-2's SE pin; try 2 found every
+  net without wires (``guides cleared on 0 routed nets; 129270 nets without
+  wires``): the stopped router had taken every wire out of the database.
+  Stopped; each try now runs in a process of its own (089e012).
+- 089e012: the edits as in rel-3 (143 to 6 slew pins, 12 delay cells, hold
+  +3.70 ps before routing), 136,367 fill cells back against 136,355, guides
+  cleared on 127,349 routed nets and kept on the 1,921 without wires. Try 1
+  stopped with DRT-1231 on the same SE pin in its first iteration. Try 2
+  routed 1,556 guides incrementally (track assignment on 668 vertical and 501
+  horizontal wires, against 633,905 and 465,096 for rel-3's whole die), but
+  each iteration still visited the whole die (6 minutes and 19 to 20 GB an
+  iteration at 8 threads): 349 violations after iteration 0, 22 after
+  iteration 1, then DRT-1231 in iteration 2 on the SI pin of
+  ``g_port[2].u_port.u_queue.g_class[6].u_head.next_entry[26]``, a second
+  flop that no edit touched. The SE net mended before try 2 had no guides
+  (1,556 guides in both tries): the incremental global route gives guides
+  only to nets of cells that moved. Stopped during try 3; the cleared guides
+  are now kept and given back to a mended net (3320236), and after three
+  tries the whole die is routed again from the main route's guides, the path
+  that went through in rel-3 (412e9db).
+
+rel-3c runs the ECO route alone (``make eco``) with 412e9db in rel-3b's
+folder, started at 22:05. It had not finished when this record was written.
+
+So no rel-3b database reached the final stage, and rel-3's sign-off above is
+the latest. The incremental ECO route is not yet shown to go through; the
+route of the whole die is, in rel-3, where its cost was 33 minutes.
+

@@ -24,7 +24,9 @@ checkout, resumed in its folder after each flow fix (runs/full-1.rst). full-4 is
 signoff` in a clean checkout of commit 6c08b7a, run once from an empty build folder without
 a change: every stage to the GDS, the whole `signoff run` in both modes and our own checks
 (runs/full-4.rst). r1 and r2 took the current flow (fences, the flow-built clock tree, SRAMs on
-the track grid) to the tree stage and to global route (runs/tree-1.rst). runs/README.rst has the
+the track grid) to the tree stage and to global route (runs/tree-1.rst). rel-3 is `make signoff`
+in a clean checkout with the flow of 05feed0, one uninterrupted run through the whole `signoff
+run` (runs/rel-3.rst); the rows that name it take their figures from it. runs/README.rst has the
 table of runs.
 The bench, coverage and mutant figures are from the clean-checkout CI run of commit 62b8525.
 The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and are
@@ -32,21 +34,21 @@ estimates to that extent.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period, setup and hold | 1.25 ns; slack not negative | met with the ECO stage with new cells: sign-off on full-5's database, both modes, every corner, setup +17.0 ps (SS), hold +5.1 ps (FF). Without it, on full-4's: setup +16.9 ps, hold -3.37 ps at FF, 1 endpoint in port 1's queue head. The flow's own figures in that run: placed +9.1 ps (ideal clocks); tree -5.6 / -135.1 ps; global route -31.5 / -1.6 ps; routed, after the flavour-swap ECO, +16.9 / -3.37 ps. full-1's sign-off: setup -16.1 ps, hold -2.55 ps | full-5 and full-4 (`make signoff`); full-1 |
+| clk_core period, setup and hold | 1.25 ns; slack not negative | missed in rel-3: sign-off setup -25.94 ps at SS (10 endpoints, 156.6 ps in all, behind an HB1xp67 that the ECO route took for a buffer, design review C11), hold +5.87 ps at FF; the routed database before the ECO read +1.31 / -14.90 ps. Earlier: full-5 met both (+17.0 ps, +5.1 ps) with 262 flavour swaps and 5 delay cells | rel-3 (`make signoff`, clean checkout, flow of 05feed0); full-5 |
 | Accepted descriptors per 1,000 cycles | at least 995 | 999 | bench, workload |
 | Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | bench, workload |
 | Descriptor in to first beat | at most 10 cycles | 8 | bench, workload and stop_wake |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tests of 5188903 (26 of 30 and 19 of 20 before them) | `signoff --only design,bench,mutants` on 5188903's bench; CI runs the same check |
 | Line and branch coverage | 90% from RTL freeze | 99.2% of lines, 99.2% of branches | `signoff --only coverage,mutants` on the frozen RTL; CI runs the same checks |
 | Cells | plan 128,000, ceiling 256,000 | 128,133 at synthesis (111,767 without ABC's buffers), 21,385 flops, 277 clock gates, by unit in doc/plan.rst (Size); sign-off's size check passes | synthesis of the frozen RTL |
-| SLVT share of cells | at most 32% | 9.2% of cells (12,333 of 134,134; 8.7% of area) after the routed-database ECO, SLVT clock cells included | full-4 final database, `scripts/clock_checks.tcl` |
+| SLVT share of cells | at most 32% | 6.9% of cells (8,860 of 128,518; 6.5% of area), SLVT clock cells included | rel-3 final database, `scripts/clock_checks.tcl` |
 | clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | full-4 final database, `scripts/trunk_report.tcl` |
 | Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. After routing (fill and decap left out): 59.3%, port 7 34.3% to port 4 70.1% | place-4 and full-4 final database, `scripts/check_floorplan.tcl`; with the fences (run r1, legalized): 54.4%, ports 52.2 to 53.5%, shared 56.9% |
-| Insertion delay, skew per clock | 350 ps, 80 ps | clk_core 572.7 / 256.2 ps at SS, 406.8 / 188.0 ps at FF (missed): port 7 spreads 256.2 ps and port 1 143.0 ps, the other regions 72 to 90 ps; clk_ptp 134.7 / 3.9, clk_cfg 140.3 / 7.7 ps at SS. Sign-off's clocks check: port registers up to 140.2 ps from the mean (at most 62.5), 4 clock pins over 60 ps of slew at TT, all in port 7 | full-4 final database with sign-off's extracted wires (runs/full-4_trunk.txt). The flow since 556b153 (fences, matched trunk, flow-built leaf trees) reads clk_core 353.0 / 72.4 ps at SS and 251.2 / 59.9 ps at FF at the tree stage (run r1), and 353.7 / 71.7 and 248.8 / 55.9 ps at global route (run r2), both on placement wires (runs/tree-1.rst); not yet routed in detail |
-| Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +738.4 ps (SS, port 1), hold at least +162.4 ps (FF, shared) | full-4 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
-| Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 136.6 ps at SS, 56.8 ps at FF on extracted wires | full-4 final database, `scripts/clock_checks.tcl` |
-| Static IR drop per rail | at most 3% | VDD 1.74% (11.0 mV), VSS 1.43% (9.0 mV), at the 84 feed points, 45.1 mW at SS on the workload | full-4, `signoff run` (ir, power) |
-| DRC, LVS | clean | missed: sign-off's DRC judged 3 markers on 141 of 703 windows (two M6 bends and a V4 spacing at port 5's SRAM pin column); LVS 5 shorts and 2 opens, all on wires at SRAM pin columns; its routing check holds the router's 167 violations, every one within 2 um of an SRAM (full-1: 1,733, 1,614 of them under the M5 straps at port 0's and port 6's columns, cut since) | full-4, `signoff run`; runs/full-4_route_drc.txt |
+| Insertion delay, skew per clock | 350 ps, 80 ps | clk_core 363.4 / 103.4 ps at SS and 263.8 / 86.8 ps at FF on extracted wires (missed: the gates spread over 150.8 to 190.9 ps, design review C12); 347.5 / 65.5 ps at SS on placement wires at the tree stage (met). clk_ptp 140.2 / 8.9, clk_cfg 143.1 / 9.8 ps at SS. Sign-off's clocks check: port registers at most 45.4 ps from the mean (limit 62.5); 8 clock pins over 60 ps of slew at TT, worst 127.5 ps | rel-3 final database with sign-off's extracted wires (runs/rel-3_trunk_final.txt) and its tree stage |
+| Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +754.8 ps (SS, port 6), hold at least +155.4 ps (FF, port 5) | rel-3 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
+| Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 74.2 ps at SS, 32.6 ps at FF on extracted wires | rel-3 final database, `scripts/clock_checks.tcl` |
+| Static IR drop per rail | at most 3% | VDD 2.04% (12.8 mV), VSS 1.70% (10.7 mV), 42.26 mW at SS on the workload (estimates: the SRAMs' views are typical only) | rel-3, `signoff run` (ir, power) |
+| DRC, LVS | clean | missed in rel-3: LVS 0 shorts and 0 opens (the SRAM pin columns are clean), but 16,365 n-wells without a tap where the ECO route lost the fill (design review C10); sign-off's DRC 2 M6.W.3 markers on 141 of 703 windows; routing 0 opens, 0 shorts, 0 router violations. full-4 and full-5 had 5 to 8 shorts and 2 opens at the SRAM pin columns | rel-3, `signoff run` |
 
 ## Test command
 
@@ -140,33 +142,32 @@ Our own checks ran on its final database, and each is seen failing on a bad inpu
 Since then the flow fences each port's cells into its tile, builds the clock trunk as
 matched chains and the leaf trees itself, stands the SRAMs on the M4 track grid and the
 shared region's SRAMs against the west edge, and buffers every port at legalization
-(runs/tree-1.rst, runs/pin_escape.rst). Run r2 took that flow to global route: no
-overflow, setup -27.1 ps and hold +6.0 ps on global-route parasitics, clk_core 353.7 ps of
-insertion and 71.7 ps of skew at SS on placement wires. It has not been routed in detail,
-so full-4 and full-5 remain the latest routed and signed-off figures. Run rel-2 (`make signoff` in a clean
-checkout of dfeecb1, runs/rel-2.rst) then took it through detailed routing: the trunk report
-passed at the tree stage (clk_core 347.5 / 65.5 ps at SS on placement wires, 5 port registers
-outside their tiles), global route had no overflow, and the router, with no iteration cap,
-converged to 0 violations after iteration 7 in 83 minutes. The routed database read setup
-+1.31 ps and hold -14.90 ps; the ECO route put 12 delay cells on hold endpoints and then
-stopped in its detailed route with DRT-1231 (one flop's SE pin beside them without an access
-point), twice, so rel-2 has no final database and no sign-off result. The hand-off views
-(`make views`), the integration notes and the test work of the hand-off are in.
+(runs/tree-1.rst, runs/pin_escape.rst). rel-3 (runs/rel-3.rst) is the latest run through
+sign-off: `make signoff` from a clean checkout with an empty build folder, the flow of
+05feed0, every stage and the whole `signoff run` without a stop. It repeated rel-2 (run in an
+earlier session) exactly up to the ECO stage: the trunk report passed at the tree stage
+(clk_core 347.5 / 65.5 ps at SS on placement wires), global route had no overflow, and the
+router converged to 0 violations after iteration 7. Sign-off: SIGNOFF FAIL with 21 checks
+passing. The SRAM pin columns are clean (0 opens, 0 shorts, 0 router violations, full
+parasitics, sign-off's port skew at 45.4 ps within 62.5), and IR drop is 2.04% on VDD.
+What fails comes from the ECO route and the routed trunk: setup -25.94 ps and 2 capacitance
+and 16 slew pins behind HB1xp67 delay cells that the ECO's slew repair took for buffers
+(design review C11), n-wells without taps where its second round lost the fill (C10), 2
+M6.W.3 markers and 8 clock pins over 60 ps of slew at TT on wires of its reroute of the whole
+die (C9), and the routed trunk, whose gates spread over 40 ps (C12). The ECO route has been
+changed for C9 to C11 (578d01c to 412e9db); its incremental tries stopped at a second
+pin that no edit touched (rel-3b), so after three tries it routes the whole die again.
 
 Open (each with its figure in `signoff/pending`):
 
-- The ECO route's DRT-1231 (design review C8), then extraction and sign-off of the new
-  flow: a clean-checkout `make signoff` of the current commit, which the release waits for.
-- clk_core insertion at SS is 3 to 4 ps over 350 ps on placement wires at the tree
-  and global-route stages (r1, r2), and 349.5 ps at the tree stage with the second
-  clock gates placed halfway to their registers (p5); the routed trunk on M6 and M7
-  at double width should read less, which only extraction will show.
-- Routing at the SRAM pins (full-4, full-5: 150 to 170 router violations, shorts,
-  opens and DRC markers at the pin columns). The cause is found (pins 6 nm off their
-  M4 tracks) and the SRAMs now stand on the track grid, which routed clean in a
-  cut-out; rel-2 routed the die with it to 0 router violations, which sign-off's LVS
-  and DRC have not yet judged.
-- full-5's three slew misses at the scan-out buffers: the ports are now buffered at
-  legalization, not yet through sign-off.
-- The flow does not yet repeat exactly from global route on (design review C6), so the
-  committed views differ from a new run's until the release run refreshes them.
+- The routed clk_core trunk (design review C12): 363.4 ps of insertion and 103.4 ps of
+  skew at SS on rel-3's extracted wires, against 350 and 80 ps, with the gates at 150.8 to
+  190.9 ps where placement wires had them within 6 ps. The balance has to hold on the
+  routed layers.
+- The ECO route (C8 to C11): the changed stage is not yet through a run to sign-off;
+  setup, capacitance, slew, wells, M6.W.3 and clock slew wait for that run.
+- The committed views are full-5's, so sign-off's `rebuilt` check differs until a
+  release run's views are committed (the flow now repeats from a clean checkout through
+  the ECO stage, design review C6).
+- Release 1.0: a clean `make signoff` of the release commit that ends in SIGNOFF PASS,
+  or OPEN with its rows named here.
