@@ -117,7 +117,8 @@ the flow's own extraction reads the same: 366.1 ps and 106.0 ps at SS, gates at
 ``make signoff``, was cut off by a stop command meant for another run; the
 rest had finished.
 
-No views were committed from rel-3.
+No views were committed from rel-3. The final layout with its wires is
+``img/rel-3_final.png`` (``scripts/layout_image.tcl`` on ``6_final.odb``).
 
 ECO route again (rel-3b, rel-3c)
 --------------------------------
