@@ -356,9 +356,11 @@ shows its fix. Runs are recorded in runs/.
        (263.8 and 86.8 ps at FF) against 350 and 80 ps. Sign-off's port
        skew passes (45.4 ps, at most 62.5).
      - high
-     - Open. rel-3's routed trunk came from the ECO's full reroute (C9);
-       rel-3b keeps the main route's wires. To find: how far each branch's
-       routed layers and detours stand from the placement estimate, and
-       a balance judged on global-route parasitics or trunk wires held to
-       their estimated layers.
-     - rel-3 (runs/rel-3_trunk_final.txt)
+     - Open. The main route's database reads the same (366.1 and 106.0 ps
+       at SS). The trunk is balanced on an M5 estimate and given double
+       width on M6 and M7, but nothing holds it there: the router put 57% of
+       its 2,219 um on M4, 35% on M5 and 8% on M6 and M7, in a different mix
+       on each branch (port 7's second segment 118.8 um all on M4, port 2's
+       72.3 um on M6). To do: hold the trunk segments to the layers of the
+       estimate, or balance on the layers that they take.
+     - rel-3 (runs/rel-3_trunk_final.txt, runs/rel-3_trunk_layers.txt)

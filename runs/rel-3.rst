@@ -113,7 +113,11 @@ at 150.8 (port 0) to 190.9 ps (shared) on the routed trunk: the trunk's
 balance does not survive routing, which was in this run the ECO's full
 reroute (design review C12). The main route's database (``5_2_route.odb``) with
 the flow's own extraction reads the same: 366.1 ps and 106.0 ps at SS, gates at
-151.1 to 193.0 ps (the trunk report run by hand on it, SS and FF). The selftest of the clock checks, the last part of
+151.1 to 193.0 ps (the trunk report run by hand on it, SS and FF). The trunk's
+routed layers there (``rel-3_trunk_layers.txt``): of its 2,219 um, 1,264 lie on
+M4, 767 on M5, 157 on M6 and 12 on M7, in a different mix on each branch,
+whereas the tree stage balances it on an M5 estimate and gives it double width
+on M6 and M7 without holding it there. The selftest of the clock checks, the last part of
 ``make signoff``, was cut off by a stop command meant for another run; the
 rest had finished.
 
