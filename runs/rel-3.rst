@@ -156,7 +156,11 @@ stopped by hand when its ECO route showed the next fault:
   that went through in rel-3 (412e9db).
 
 rel-3c runs the ECO route alone (``make eco``) with 412e9db in rel-3b's
-folder, started at 22:05. It had not finished when this record was written.
+folder, started at 22:05. Try 1 stopped on the same SE pin; the SE net got its
+guides back; try 2 read 355 and 22 violations after iterations 0 and 1 and
+stopped in iteration 2 on the same SI pin as rel-3b's: the stops repeat. Try 3
+was running when this record was written (22:48); after it, the stage routes
+the whole die. Its end is not recorded here.
 
 So no rel-3b database reached the final stage, and rel-3's sign-off above is
 the latest. The incremental ECO route is not yet shown to go through; the
