@@ -162,13 +162,13 @@ Sign-off: SIGNOFF OPEN, 28 checks passing and `rebuilt` open: setup +32.1 ps and
 extracted wires (322.1 / 76.7 ps at SS), clock slew at TT 46.8 ps, LVS and DRC clean on
 sign-off's draw, routing and parasitics clean, IR drop 2.04%; our own checks all pass.
 
-Open (each with its figure in `signoff/pending`):
+Open (`signoff/pending` is empty):
 
 - Views (design review C6): rel-5's commit carried rel-4's views, so `rebuilt` was open in
   rel-5 (the LEF equal, the models, SDCs and trunk report not). rel-5's views are now
-  committed (`make views-update`); sign-off compares them only in a second clean run of the
+  committed (`make views-update`); sign-off compares them in the next clean run of the
   same flow. rel-5 repeated rel-4's figures at every stage through the detailed route and
-  rel-4c's in the ECO stages, so that run is expected to build the same views, but it has
-  not been run.
-- Release 1.0: that second clean `make signoff` of the release commit, with `--release`
-  once `signoff/pending` is empty.
+  rel-4c's in the ECO stages, so that run is expected to build the same views; until it
+  ends, that is not shown.
+- Release 1.0: that clean `make signoff SIGNOFF_ARGS="--record --release"` of the release
+  commit, with `signoff/pending` empty.
