@@ -180,8 +180,13 @@ include mk/views.mk
 # Sign-off of the final database, then our own checks for what sign-off does not measure.
 # Every part runs, and the target fails if any of them fails. Outside CI: hours.
 SIGNOFF_FULL_OUT ?= build/signoff/full
-# --record writes the run's figures to runs/signoff.csv (commit it afterwards)
+# --record writes the run's figures to runs/signoff.csv (commit it afterwards). A release
+# (--release) compares its figures with that record, and signoff refuses the two together,
+# but only once the flow has run: stop at once instead of after hours of stages.
 SIGNOFF_ARGS ?=
+ifneq ($(and $(filter --record,$(SIGNOFF_ARGS)),$(filter --release,$(SIGNOFF_ARGS))),)
+$(error SIGNOFF_ARGS has --record and --release: signoff refuses them together (a release compares with the record); record in a run of its own)
+endif
 FINAL_DB := $(FLOW_OUT)/results/6_final.odb
 .PHONY: signoff own-checks
 signoff: $(FLOW_OUT)/results/6_final.gds views

@@ -284,11 +284,13 @@ shows its fix. Runs are recorded in runs/.
        route figures, detailed-route violation counts at every iteration
        and ECO figures. rel-5, at 14 threads, repeated rel-4's figures (8
        threads) through the detailed route, and the ECO stages of rel-4c,
-       which ran them from rel-4's detailed route. Whether the views repeat
-       exactly is not yet shown: rel-5's are committed, and no second clean
-       run of that flow has compared them.
-     - repeat-1; rel-3 against rel-2; rel-5 against rel-4 and rel-4c (the
-       views: open)
+       which ran them from rel-4's detailed route. rel-6, a second clean
+       run of that flow at 14 threads, repeated every figure of rel-5 and
+       built the same views byte for byte (sign-off's ``rebuilt`` passes on
+       rel-5's committed views), the same final netlist, and a GDS that
+       differs from rel-5's only in its date records.
+     - repeat-1; rel-3 against rel-2; rel-5 against rel-4 and rel-4c; rel-6
+       against rel-5 (closed)
    * - C7
      - The block's pins stood on the layer offsets of the technology LEF, 9
        to 12 nm off the block's own tracks, so a top placed on the same

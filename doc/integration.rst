@@ -18,8 +18,11 @@ line names another run. The SRAMs have only a typical timing view and an
 abstract layout, so timing through them, and the power and IR figures that
 include them, are estimates.
 
-The block is not signed off: rel-5 ended SIGNOFF OPEN with one open check,
-listed at the end.
+rel-5 ended SIGNOFF OPEN with one open check, the committed views. rel-6
+(runs/rel-6.rst), a clean checkout of 1c81bc2 with rel-5's views committed,
+repeated every figure of rel-5, built the same views byte for byte, and its
+``signoff run --release`` ended in SIGNOFF PASS. Release 1.0 is not yet made
+(see the end).
 
 Outline
 -------
@@ -369,22 +372,19 @@ Liberty models. The models carry no on-chip variation derate.
 Open items
 ----------
 
-The design is not signed off. rel-5's ``signoff run`` passed 28 checks in
-both modes at every corner: timing (setup +32.1 ps at SS, hold +7.39 ps at
-FF), clocks, electrical (no pin over the slew or capacitance limits), LVS,
-DRC on sign-off's draw, routing, parasitics, power and IR among them; our own
-checks passed on its database. One check is open, with its row in
-``signoff/pending``; none is waived.
+rel-6's ``signoff run --release`` passed 30 checks in both modes at every
+corner: timing (setup +32.1 ps at SS, hold +7.39 ps at FF), clocks,
+electrical (no pin over the slew or capacitance limits), LVS, DRC on
+sign-off's draw, routing, parasitics, power, IR, ``rebuilt`` (the committed
+views equal the ones built) and ``record`` among them: SIGNOFF PASS, with
+nothing pending and none waived; our own checks passed on its database.
 
 ===========================  ==============================================================  ======
-Item (``signoff/pending``)   Figure                                                          Run
+Item                         State                                                           Run
 ===========================  ==============================================================  ======
-committed views              rel-5's commit carried rel-4's views: the LEF equalled the one   rel-5
-(``rebuilt:views/*``)        built, the Liberty models, SDCs and trunk report did not.
-                             rel-5's views are committed now, and no second clean run of
-                             the same flow has compared them yet
+release 1.0                  not yet made: rel-6's flow ran once from an empty build         rel-6
+                             folder, but its sign-off and own checks ran in a second
+                             command in that folder (signoff refuses ``--record`` with
+                             ``--release``), so the one uninterrupted clean run that a
+                             release is remains to be run
 ===========================  ==============================================================  ======
-
-The open item concerns the repository's copies of the views, not the layout:
-the views that rel-5 built describe the database whose figures are given
-here.

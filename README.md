@@ -32,6 +32,11 @@ only, then through the whole `signoff run` and our own checks (runs/rel-4.rst). 
 `make signoff SIGNOFF_ARGS=--record` in a clean checkout of b170aa5 from an empty build
 folder, one uninterrupted run through every stage, the views, the whole `signoff run` and
 our own checks (runs/rel-5.rst); the rows that name it take their figures from it.
+rel-6 is the same flow from a clean checkout of 1c81bc2 (rel-5's views committed,
+`signoff/pending` empty): every stage and view built once from an empty build folder, then
+`signoff run --release` and our own checks in that folder, with no stage rebuilt
+(runs/rel-6.rst). It ended in SIGNOFF PASS, and 103 of sign-off's 104 figures, every flow
+figure and every own check's log equal rel-5's, so the rows that name rel-5 hold for rel-6.
 runs/README.rst has the table of runs.
 The bench, coverage and mutant figures are from the clean-checkout CI run of commit 62b8525.
 The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and are
@@ -39,7 +44,7 @@ estimates to that extent.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period, setup and hold | 1.25 ns; slack not negative | met: sign-off setup +32.1 ps at SS, hold +7.39 ps at FF, both modes; the ECO stages made 3 flavour swaps and put in 1 delay cell and 38 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | rel-5 (`make signoff`, clean checkout of b170aa5), `signoff run` |
+| clk_core period, setup and hold | 1.25 ns; slack not negative | met (SIGNOFF PASS in rel-6, equal figures): sign-off setup +32.1 ps at SS, hold +7.39 ps at FF, both modes; the ECO stages made 3 flavour swaps and put in 1 delay cell and 38 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | rel-5 (`make signoff`, clean checkout of b170aa5), `signoff run` |
 | Accepted descriptors per 1,000 cycles | at least 995 | 999 | bench, workload |
 | Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | bench, workload |
 | Descriptor in to first beat | at most 10 cycles | 8 | bench, workload and stop_wake |
@@ -107,7 +112,7 @@ built, and `make views-update` copies a new build there. `make views-test` reads
 and each model back into a small top and times one path through each interface, and
 `make views-selftest` shows it failing on bad views (both run in CI on the committed
 views). `make signoff` builds the views and runs the read-back test. The committed views
-are rel-5's. doc/integration.rst tells chip integration how to place, clock, power and
+are rel-5's, and rel-6 built each of them again byte for byte. doc/integration.rst tells chip integration how to place, clock, power and
 verify the block.
 
 ## Tools
@@ -134,9 +139,11 @@ Only `signoff run` results that end in SIGNOFF PASS count as signed off.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 22e76c5: the RTL, the
-testbench and its figures stand as they are, coverage runs in CI, and later changes go
-through the flow and constraints only.
+rel-6 (clean checkout of 1c81bc2, runs/rel-6.rst) ended in SIGNOFF PASS with
+`signoff/pending` empty and our own checks passing; release 1.0, one uninterrupted
+`make signoff SIGNOFF_ARGS=--release` of the release commit, is not yet made. RTL freeze
+is declared at commit 22e76c5: the RTL, the testbench and its figures stand as they are,
+coverage runs in CI, and later changes go through the flow and constraints only.
 
 Closed: the specification (`doc/`), the reference model, the full-size RTL, the testbench
 with all twelve runs passing, coverage and the mutant draw in CI, the constraints for
@@ -154,21 +161,25 @@ shared region's SRAMs against the west edge, and buffers every port at legalizat
 sign-off and failed on its ECO route and its routed trunk (design review C9 to C12). rel-4
 (runs/rel-4.rst), with the clock nets above the leaves on M6 and M7, a leaf buffer for each
 SRAM, an ECO route that routes the whole die again and flavour swaps after it, failed only on
-slew at three nets (C16). rel-5 (runs/rel-5.rst) is the latest run: `make signoff
+slew at three nets (C16). rel-5 (runs/rel-5.rst) was `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of b170aa5, one uninterrupted run from an empty
-build folder, with the ECO route buffering every load within 15% of the slew limit.
-Sign-off: SIGNOFF OPEN, 28 checks passing and `rebuilt` open: setup +32.1 ps and hold
-+7.39 ps, no pin over the slew or capacitance limits, the clock trunk within its targets on
-extracted wires (322.1 / 76.7 ps at SS), clock slew at TT 46.8 ps, LVS and DRC clean on
-sign-off's draw, routing and parasitics clean, IR drop 2.04%; our own checks all pass.
+build folder, with the ECO route buffering every load within 15% of the slew limit: SIGNOFF
+OPEN, 28 checks passing and only `rebuilt` open, since that commit carried rel-4's views.
+rel-6 (runs/rel-6.rst), in a clean checkout of 1c81bc2 with rel-5's views committed and
+nothing pending, built every stage and view from an empty build folder, and `signoff run
+--release` in that folder then ended in **SIGNOFF PASS**: 30 checks passing (`rebuilt`,
+`record` and `faults` among them), setup +32.1 ps and hold +7.39 ps, no pin over the slew
+or capacitance limits, the clock trunk within its targets on extracted wires (322.1 / 76.7
+ps at SS), clock slew at TT 46.8 ps, LVS and DRC clean, routing and parasitics clean, IR
+drop 2.04%; our own checks all pass. The flow repeated rel-5 exactly (design review C6).
 
 Open (`signoff/pending` is empty):
 
-- Views (design review C6): rel-5's commit carried rel-4's views, so `rebuilt` was open in
-  rel-5 (the LEF equal, the models, SDCs and trunk report not). rel-5's views are now
-  committed (`make views-update`); sign-off compares them in the next clean run of the
-  same flow. rel-5 repeated rel-4's figures at every stage through the detailed route and
-  rel-4c's in the ECO stages, so that run is expected to build the same views; until it
-  ends, that is not shown.
-- Release 1.0: that clean `make signoff SIGNOFF_ARGS="--record --release"` of the release
-  commit, with `signoff/pending` empty.
+- Release 1.0. rel-6 was started as the release run with `SIGNOFF_ARGS="--record
+  --release"`, which signoff refuses together once the flow has run (a release compares
+  its figures with the record, `runs/signoff.csv`, written in a run of its own); the
+  sign-off and our own checks were then run in the same folder with `--release`, with no
+  stage rebuilt. That is two commands, not the one uninterrupted run from an empty build
+  folder that a release is, so release 1.0 is still to be made: `make signoff
+  SIGNOFF_ARGS=--release` of the release commit from a clean checkout and an empty build
+  folder (about 4.5 hours here). The Makefile now stops at once on that pair of arguments.
