@@ -288,9 +288,10 @@ shows its fix. Runs are recorded in runs/.
        run of that flow at 14 threads, repeated every figure of rel-5 and
        built the same views byte for byte (sign-off's ``rebuilt`` passes on
        rel-5's committed views), the same final netlist, and a GDS that
-       differs from rel-5's only in its date records.
+       differs from rel-5's only in its date records. Release 1.0, a third
+       clean run at 14 threads, repeated rel-5 in the same way.
      - repeat-1; rel-3 against rel-2; rel-5 against rel-4 and rel-4c; rel-6
-       against rel-5 (closed)
+       and release 1.0 against rel-5 (closed)
    * - C7
      - The block's pins stood on the layer offsets of the technology LEF, 9
        to 12 nm off the block's own tracks, so a top placed on the same

@@ -18,11 +18,12 @@ line names another run. The SRAMs have only a typical timing view and an
 abstract layout, so timing through them, and the power and IR figures that
 include them, are estimates.
 
-rel-5 ended SIGNOFF OPEN with one open check, the committed views. rel-6
-(runs/rel-6.rst), a clean checkout of 1c81bc2 with rel-5's views committed,
-repeated every figure of rel-5, built the same views byte for byte, and its
-``signoff run --release`` ended in SIGNOFF PASS. Release 1.0 is not yet made
-(see the end).
+Release 1.0 is commit 4ccdd43 (runs/release-1.0.rst): ``make signoff
+SIGNOFF_ARGS=--release`` of it from a clean checkout and an empty build folder,
+in one uninterrupted run, ended in SIGNOFF PASS with nothing pending. It
+repeated rel-5: every figure that the flow prints, the same views byte for
+byte, the same final netlist, and a GDS that differs from rel-5's only in its
+date records. So the figures below, taken from rel-5, are release 1.0's.
 
 Outline
 -------
@@ -372,19 +373,22 @@ Liberty models. The models carry no on-chip variation derate.
 Open items
 ----------
 
-rel-6's ``signoff run --release`` passed 30 checks in both modes at every
-corner: timing (setup +32.1 ps at SS, hold +7.39 ps at FF), clocks,
+Release 1.0's ``signoff run --release`` passed 30 checks in both modes at
+every corner: timing (setup +32.1 ps at SS, hold +7.39 ps at FF), clocks,
 electrical (no pin over the slew or capacitance limits), LVS, DRC on
 sign-off's draw, routing, parasitics, power, IR, ``rebuilt`` (the committed
-views equal the ones built) and ``record`` among them: SIGNOFF PASS, with
-nothing pending and none waived; our own checks passed on its database.
+views equal the ones built), ``record`` and ``faults`` among them: SIGNOFF
+PASS, with nothing pending and none waived; our own checks passed on its
+database. What remains is listed below; none of it is a sign-off miss.
 
-===========================  ==============================================================  ======
+===========================  ==============================================================  ===========
 Item                         State                                                           Run
-===========================  ==============================================================  ======
-release 1.0                  not yet made: rel-6's flow ran once from an empty build         rel-6
-                             folder, but its sign-off and own checks ran in a second
-                             command in that folder (signoff refuses ``--record`` with
-                             ``--release``), so the one uninterrupted clean run that a
-                             release is remains to be run
-===========================  ==============================================================  ======
+===========================  ==============================================================  ===========
+shift-mode timing model      none: the views model the func mode only, and shift mode is     \-
+                             timed on the block's own database
+cells that drive nothing     1,974 synthesized cells that the RTL's ``keep`` holds drive     synthesis
+                             no flop, SRAM or port; they stay in the layout
+                             (*Moldingplane-EQS plan*, Size)
+SRAM views                   typical timing only and an abstract layout: timing through      release 1.0
+                             the SRAMs, power and IR drop are estimates
+===========================  ==============================================================  ===========

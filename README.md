@@ -11,55 +11,56 @@ SRAMs and three clocks.
 
 ![routed layout](runs/img/rel-5_final.png)
 
-The final layout of rel-5 with its wires (runs/img/rel-5_final.png); the placed one of
-place-4 is runs/img/placed.png.
+The final layout of release 1.0 with its wires. The picture was drawn from rel-5's final
+database (runs/img/rel-5_final.png); release 1.0's, drawn by the same script, is byte for
+byte the same file. The placed layout of place-4 is runs/img/placed.png.
 
 ## Targets and results
 
+Release 1.0 is commit 4ccdd43: `make signoff SIGNOFF_ARGS=--release THREADS=14` in a clean
+checkout of it, from an empty build folder, one uninterrupted run through every stage to the
+GDS, the views, the whole `signoff run` in both modes at every corner and our own checks
+(runs/release-1.0.rst). It ended in **SIGNOFF PASS** with `signoff/pending` empty, and every
+own check passed. The figures below are release 1.0's unless a row names another run.
+
 RTL freeze is at commit 22e76c5 (`SHAPED_CLASSES` 2): no RTL file has changed since, and
-every figure below comes from that RTL. The flow run is the Makefile's, 8 threads (14 from b170aa5), in
-one folder: place-4 (placement), cts-2 (tree and repair) and grt-1 (global route), then
-route-1 and route-2 (detailed route, not finished). full-1 was `make signoff` in a clean
-checkout, resumed in its folder after each flow fix (runs/full-1.rst). full-4 is `make
-signoff` in a clean checkout of commit 6c08b7a, run once from an empty build folder without
-a change: every stage to the GDS, the whole `signoff run` in both modes and our own checks
-(runs/full-4.rst). r1 and r2 took the current flow (fences, the flow-built clock tree, SRAMs on
-the track grid) to the tree stage and to global route (runs/tree-1.rst). rel-3 is `make signoff`
-in a clean checkout with the flow of 05feed0, one uninterrupted run through the whole `signoff
-run` (runs/rel-3.rst). rel-4 is `make signoff` in a clean checkout with the flow of f3b81ab,
-stopped once at legalization and started again in its folder after a change to later stages
-only, then through the whole `signoff run` and our own checks (runs/rel-4.rst). rel-5 is
-`make signoff SIGNOFF_ARGS=--record` in a clean checkout of b170aa5 from an empty build
-folder, one uninterrupted run through every stage, the views, the whole `signoff run` and
-our own checks (runs/rel-5.rst); the rows that name it take their figures from it.
-rel-6 is the same flow from a clean checkout of 1c81bc2 (rel-5's views committed,
-`signoff/pending` empty): every stage and view built once from an empty build folder, then
-`signoff run --release` and our own checks in that folder, with no stage rebuilt
-(runs/rel-6.rst). It ended in SIGNOFF PASS, and 103 of sign-off's 104 figures, every flow
-figure and every own check's log equal rel-5's, so the rows that name rel-5 hold for rel-6.
+every figure below comes from that RTL. The runs that led there: full-1 was `make signoff`
+in a clean checkout, resumed in its folder after each flow fix (runs/full-1.rst). full-4
+was `make signoff` of commit 6c08b7a from an empty build folder, run once without a change
+through the whole `signoff run` and our own checks (runs/full-4.rst). r1 and r2 took the
+current flow (fences, the flow-built clock tree, SRAMs on the track grid) to the tree stage
+and to global route (runs/tree-1.rst). rel-3 (flow of 05feed0) and rel-4 (flow of f3b81ab)
+were `make signoff` in clean checkouts through the whole `signoff run` (runs/rel-3.rst,
+runs/rel-4.rst). rel-5 was `make signoff SIGNOFF_ARGS=--record` of b170aa5 from an empty
+build folder in one uninterrupted run (runs/rel-5.rst); its figures are the record,
+`runs/signoff.csv`, that release 1.0's `record` check compares with. rel-6, the same flow
+from a clean checkout of 1c81bc2, ended in SIGNOFF PASS in two commands in one folder
+(runs/rel-6.rst). Release 1.0 repeated rel-5 and rel-6: every figure that the flow prints,
+the committed views byte for byte, and all but the RTL simulation's run time among
+sign-off's figures.
 runs/README.rst has the table of runs.
-The bench, coverage and mutant figures are from the clean-checkout CI run of commit 62b8525.
+The bench, coverage and mutant figures are release 1.0's `signoff run`; CI runs the same checks.
 The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and are
 estimates to that extent.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period, setup and hold | 1.25 ns; slack not negative | met (SIGNOFF PASS in rel-6, equal figures): sign-off setup +32.1 ps at SS, hold +7.39 ps at FF, both modes; the ECO stages made 3 flavour swaps and put in 1 delay cell and 38 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | rel-5 (`make signoff`, clean checkout of b170aa5), `signoff run` |
-| Accepted descriptors per 1,000 cycles | at least 995 | 999 | bench, workload |
-| Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | bench, workload |
-| Descriptor in to first beat | at most 10 cycles | 8 | bench, workload and stop_wake |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tests of 5188903 (26 of 30 and 19 of 20 before them) | `signoff --only design,bench,mutants` on 5188903's bench; CI runs the same check |
-| Line and branch coverage | 90% from RTL freeze | 99.2% of lines, 99.2% of branches | `signoff --only coverage,mutants` on the frozen RTL; CI runs the same checks |
-| Cells | plan 128,000, ceiling 256,000 | 128,133 at synthesis (111,767 without ABC's buffers), 21,385 flops, 277 clock gates, by unit in doc/plan.rst (Size); sign-off's size check passes | synthesis of the frozen RTL |
-| SLVT share of cells | at most 32% | 7.0% of cells (8,947 of 127,674; 6.6% of area), SLVT clock cells included | rel-5 final database, `scripts/clock_checks.tcl` |
-| clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | rel-5 final database, `scripts/trunk_report.tcl` |
-| Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. After routing (fill and decap left out): 59.3%, port 7 34.3% to port 4 70.1% | place-4 and full-4 final database, `scripts/check_floorplan.tcl`; with the fences (run r1, legalized): 54.4%, ports 52.2 to 53.5%, shared 56.9% |
-| Insertion delay, skew per clock | 350 ps, 80 ps | met: clk_core 322.1 / 76.7 ps at SS and 221.9 / 56.6 ps at FF on extracted wires, gates at 140.5 to 157.5 ps (the clock nets above the leaves on M6 and M7, design review C12). clk_ptp 138.9 / 8.2, clk_cfg 144.0 / 10.9 ps at SS. Sign-off's clocks check: port registers at most 29.3 ps from the mean (limit 62.5); clock slew at TT at most 46.8 ps (limit 60) | rel-5 final database with sign-off's extracted wires (runs/rel-5_trunk_final.txt), `signoff run` |
-| Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +659.5 ps (SS, port 2), hold at least +133.8 ps (FF, shared) | rel-5 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
-| Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 71.5 ps at SS, 31.1 ps at FF on extracted wires | rel-5 final database, `scripts/clock_checks.tcl` |
-| Static IR drop per rail | at most 3% | 2.04% (12.8 mV) on VDD, 1.70% on VSS, 42.23 mW at SS on the workload (estimates: the SRAMs' views are typical only) | rel-5, `signoff run` (ir, power) |
-| DRC, LVS | clean | met in rel-5: LVS 0 shorts, 0 opens, every n-well tapped; sign-off's DRC 0 judged markers on its own draw (141 of 703 windows) and on two more draws (`--seed 2` and `--seed 3`, `--only drc` with their own `--out`, 0 judged markers each); routing 0 opens, 0 shorts, 0 router violations. rel-3 had 16,365 untapped n-wells (C10) and 2 M6.W.3 markers (C13) | rel-5, `signoff run` and the two seed draws |
-| Slew and capacitance on extracted wires | Liberty limits (0.32 ns) | met in rel-5: 0 pins over at every corner in both modes (worst 0.2815 ns at SS), capacitance within its limits, no port without a buffer. rel-4 had 31 pins at SS over the limit (design review C16) | rel-5, `signoff run` (electrical) |
+| clk_core period, setup and hold | 1.25 ns; slack not negative | met: sign-off setup +32.1 ps at SS (+199.3 at TT, +289.6 at FF), hold +7.39 ps at FF, both modes; the ECO stages made 3 flavour swaps and put in 1 delay cell and 38 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | release 1.0, `signoff run` |
+| Accepted descriptors per 1,000 cycles | at least 995 | 999 | release 1.0, `signoff run` (bench, workload) |
+| Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | release 1.0, `signoff run` (bench, workload) |
+| Descriptor in to first beat | at most 10 cycles | 8 | release 1.0, `signoff run` (bench, workload and stop_wake) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (26 of 30 and 19 of 20 before the tests of 5188903) | release 1.0, `signoff run` (mutants); CI runs the same check |
+| Line and branch coverage | 90% from RTL freeze | 99.2% of lines (1,017 of 1,025), 99.2% of branches (512 of 516) | release 1.0, `signoff run` (coverage); CI runs the same check |
+| Cells | plan 128,000, ceiling 256,000 | 128,133 at synthesis (111,767 without ABC's buffers), 21,385 flops, 277 clock gates, by unit in doc/plan.rst (Size); sign-off's size check passes | release 1.0, synthesis of the frozen RTL |
+| SLVT share of cells | at most 32% | 7.0% of cells (8,947 of 127,674; 6.6% of area), SLVT clock cells included | release 1.0 final database, `scripts/clock_checks.tcl` |
+| clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | release 1.0 final database, `scripts/trunk_report.tcl` |
+| Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. With the fences (run r1, legalized): 54.4%, ports 52.2 to 53.5%, shared 56.9%. After routing (fill and decap left out, SRAMs in): 57.4% over the L, ports 55.8 to 57.0%, shared 58.6% | place-4 at the start; release 1.0 final database after routing; `scripts/check_floorplan.tcl` |
+| Insertion delay, skew per clock | 350 ps, 80 ps | met: clk_core 322.1 / 76.7 ps at SS and 221.9 / 56.6 ps at FF on extracted wires, gates at 140.5 to 157.5 ps (the clock nets above the leaves on M6 and M7, design review C12). clk_ptp 138.9 / 8.2, clk_cfg 144.0 / 10.9 ps at SS. Sign-off's clocks check: port registers at most 29.3 ps from the mean (limit 62.5); clock slew at TT at most 46.8 ps (limit 60) | release 1.0 final database with sign-off's extracted wires (the report equals runs/rel-5_trunk_final.txt), `signoff run` (clocks) |
+| Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +659.5 ps (SS, port 2), hold at least +133.8 ps (FF, shared) | release 1.0 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
+| Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 71.5 ps at SS, 31.1 ps at FF on extracted wires | release 1.0 final database, `scripts/clock_checks.tcl` |
+| Static IR drop per rail | at most 3% | 2.04% (12.8 mV) on VDD, 1.70% on VSS, 42.23 mW at SS on the workload (estimates: the SRAMs' views are typical only) | release 1.0, `signoff run` (ir, power) |
+| DRC, LVS | clean | met: LVS 0 shorts, 0 opens, every n-well tapped; sign-off's DRC 0 judged markers on its own draw (141 of 703 windows) and, in rel-5, on two more draws (`--seed 2` and `--seed 3`, `--only drc` with their own `--out`, 0 judged markers each) of a GDS whose records equal release 1.0's but for their dates; routing 0 opens, 0 shorts, 0 router violations. rel-3 had 16,365 untapped n-wells (C10) and 2 M6.W.3 markers (C13) | release 1.0, `signoff run`; rel-5, the two seed draws |
+| Slew and capacitance on extracted wires | Liberty limits (0.32 ns) | met: 0 pins over at every corner in both modes (worst 0.2815 ns at SS), capacitance within its limits, no port without a buffer. rel-4 had 31 pins at SS over the limit (design review C16) | release 1.0, `signoff run` (electrical) |
 
 ## Test command
 
@@ -112,8 +113,8 @@ built, and `make views-update` copies a new build there. `make views-test` reads
 and each model back into a small top and times one path through each interface, and
 `make views-selftest` shows it failing on bad views (both run in CI on the committed
 views). `make signoff` builds the views and runs the read-back test. The committed views
-are rel-5's, and rel-6 built each of them again byte for byte. doc/integration.rst tells chip integration how to place, clock, power and
-verify the block.
+are rel-5's; rel-6 and release 1.0 built each of them again byte for byte. doc/integration.rst
+tells chip integration how to place, clock, power and verify the block.
 
 ## Tools
 
@@ -139,11 +140,11 @@ Only `signoff run` results that end in SIGNOFF PASS count as signed off.
 
 ## Status
 
-rel-6 (clean checkout of 1c81bc2, runs/rel-6.rst) ended in SIGNOFF PASS with
-`signoff/pending` empty and our own checks passing; release 1.0, one uninterrupted
-`make signoff SIGNOFF_ARGS=--release` of the release commit, is not yet made. RTL freeze
-is declared at commit 22e76c5: the RTL, the testbench and its figures stand as they are,
-coverage runs in CI, and later changes go through the flow and constraints only.
+Release 1.0 is commit 4ccdd43, signed off: `make signoff SIGNOFF_ARGS=--release THREADS=14`
+of it, from a clean checkout and an empty build folder in one uninterrupted run, ended in
+SIGNOFF PASS with `signoff/pending` empty, and our own checks passed (runs/release-1.0.rst).
+RTL freeze is declared at commit 22e76c5: the RTL, the testbench and its figures stand as
+they are, coverage runs in CI, and later changes go through the flow and constraints only.
 
 Closed: the specification (`doc/`), the reference model, the full-size RTL, the testbench
 with all twelve runs passing, coverage and the mutant draw in CI, the constraints for
@@ -173,13 +174,19 @@ or capacitance limits, the clock trunk within its targets on extracted wires (32
 ps at SS), clock slew at TT 46.8 ps, LVS and DRC clean, routing and parasitics clean, IR
 drop 2.04%; our own checks all pass. The flow repeated rel-5 exactly (design review C6).
 
-Open (`signoff/pending` is empty):
+Release 1.0 (runs/release-1.0.rst), `make signoff SIGNOFF_ARGS=--release` of 4ccdd43 from a
+clean checkout and an empty build folder, ran every stage, the views, the whole `signoff
+run` and our own checks in one command without a stop, and ended in SIGNOFF PASS with the
+figures of rel-5 and rel-6. The release run carries `--release` alone: signoff refuses
+`--record` together with `--release`, and a release's `record` check compares its figures
+with the record written in a run of its own, here rel-5's `runs/signoff.csv` (18 of 18
+figures within 2%). The Makefile stops at once on that pair of arguments.
 
-- Release 1.0. rel-6 was started as the release run with `SIGNOFF_ARGS="--record
-  --release"`, which signoff refuses together once the flow has run (a release compares
-  its figures with the record, `runs/signoff.csv`, written in a run of its own); the
-  sign-off and our own checks were then run in the same folder with `--release`, with no
-  stage rebuilt. That is two commands, not the one uninterrupted run from an empty build
-  folder that a release is, so release 1.0 is still to be made: `make signoff
-  SIGNOFF_ARGS=--release` of the release commit from a clean checkout and an empty build
-  folder (about 4.5 hours here). The Makefile now stops at once on that pair of arguments.
+Open (`signoff/pending` is empty; nothing is waived):
+
+- There is no timing model of the shift mode; the shift mode is timed only on the block's
+  own database (views/README.rst).
+- 1,974 synthesized cells drive no flop, SRAM or port: nodes that the RTL's `keep` holds
+  (doc/plan.rst, Size). They stay in the layout.
+- The SRAMs have only typical timing views and abstract layouts, so timing through them and
+  the power and IR figures are estimates (a 10% derate stands in for their slow corner).
