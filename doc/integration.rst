@@ -327,13 +327,16 @@ a chain. That script, run on rel-5's final database within ``make signoff``,
 shifted 11,884 bits intact through each of the twelve chains.
 
 Shift mode is constrained by ``constraints/shift.sdc``: all three clocks at
-100 MHz, ``scan_en`` and ``test_mode`` high, the resets released, and the
-scan ports at 5 ns from the mean arrival of their chain's clock. ``scan_en``
-drives the scan enable of every scan flop and the test enable of the 268
-inferred clock gates through a buffer tree (510 leaf and 26 branch buffers),
-which is held to the slew and capacitance limits only, because it is constant
-in both modes. ``test_mode`` and ``scan_en`` each turn the nine regional
-clock gates on. The block has no constraints for capture cycles (``scan_en``
+100 MHz, the resets released, and the scan ports at 5 ns from the mean arrival
+of their chain's clock. ``scan_en`` and ``test_mode`` are high while the chains
+shift, but the constraints give them no case value, because OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1 and would leave
+every register behind a gate unclocked. Both are timed at 5 ns from the mean
+arrival instead (``scan_en`` from each clock, every register against its own
+clock), and both inputs of every scan flop are timed. ``scan_en`` drives the
+scan enable of every scan flop and the test enable of the 268 inferred clock
+gates through a buffer tree (510 leaf and 26 branch buffers). ``test_mode``
+and ``scan_en`` each turn the nine regional clock gates on. The block has no constraints for capture cycles (``scan_en``
 low with ``test_mode`` high), which are not one of its modes. Sign-off's
 timing met setup and hold in shift mode at every corner in rel-5 (setup at
 least +970.9 ps, hold at least +7.39 ps).

@@ -4,12 +4,13 @@ set stage_sdc ""
 source flow/open.tcl
 
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
 set log_dir $flow_dir/ci
 file mkdir $log_dir
 set failures {}
 
 # Constraints: every name must match something
-tee -quiet -file $log_dir/$mode.sdc.log [list read_sdc constraints/$mode.sdc]
+tee -quiet -file $log_dir/$mode.sdc.log [list read_sdc $sdc_file]
 set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(not found|no valid objects).*$} \
   [read [open $log_dir/$mode.sdc.log]]]
 foreach line $unmatched {
@@ -26,8 +27,6 @@ tee -quiet -file $log_dir/$mode.unconstrained.log {report_checks -unconstrained 
 set setup_text [read [open $log_dir/$mode.setup.log]]
 set unconstrained [regexp -all -inline -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)\s*$} \
   [read [open $log_dir/$mode.unconstrained.log]]]
-# With scan_en held at 1, OpenSTA passes no edge through an ICG, so every gated register is
-# unclocked in shift mode. Shift is judged by signoff alone; here it only has its names checked.
 # The reset ports have no input delay on purpose: crossings.sdc bounds them by set_max_delay.
 set bounded [lmap port [get_ports {rst_core_n rst_ptp_n rst_cfg_n}] {get_full_name $port}]
 set setup_lines {}
@@ -46,17 +45,13 @@ foreach line [split $setup_text \n] {
   }
 }
 set setup_text [join $setup_lines \n]
-if {$mode eq "shift"} {
-  puts "ci: shift mode, check_setup not judged ([llength $setup_lines] lines in $log_dir/$mode.setup.log)"
-} else {
-  if {[string trim $setup_text] ne ""} {
-    puts "ci: check_setup reports:\n[join [lrange [split $setup_text \n] 0 40] \n]"
-    lappend failures "check_setup is not clean"
-  }
-  if {[llength $unconstrained]} {
-    puts "ci: unconstrained endpoints:\n[join [lrange $unconstrained 0 19] \n]"
-    lappend failures "[llength $unconstrained] unconstrained endpoints"
-  }
+if {[string trim $setup_text] ne ""} {
+  puts "ci: check_setup reports:\n[join [lrange [split $setup_text \n] 0 40] \n]"
+  lappend failures "check_setup is not clean"
+}
+if {[llength $unconstrained]} {
+  puts "ci: unconstrained endpoints:\n[join [lrange $unconstrained 0 19] \n]"
+  lappend failures "[llength $unconstrained] unconstrained endpoints"
 }
 
 # Macros: inside the core, on the placement grid, upright, fixed, apart

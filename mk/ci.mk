@@ -31,6 +31,9 @@ selftest: $(FLOW_OUT)/3_3_place.odb
 	! FLOW_DIR=$(FLOW_OUT) CHECK_SETTINGS=tests/selftest/broken_settings.tcl \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(LOGS)/selftest_floorplan.log 2>&1
 	grep -q "^FAIL" $(LOGS)/selftest_floorplan.log
+	! FLOW_DIR=$(FLOW_OUT) CHECK_MODE=shift CHECK_SDC=tests/selftest/shift_case.sdc \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/ci_checks.tcl > $(LOGS)/selftest_shift_case.log 2>&1
+	grep -q "^ci: FAIL check_setup is not clean" $(LOGS)/selftest_shift_case.log
 	FLOW_DIR=$(FLOW_OUT) $(OPENROAD) -exit -no_init -threads 2 tests/selftest/netlist_break.tcl > $(LOGS)/selftest_netlist_break.log 2>&1
 	! scripts/scan_shift.sh build/scan/selftest/broken.odb > $(LOGS)/selftest_scan_shift.log 2>&1
 	grep -q "^FAIL chain 3:" $(LOGS)/selftest_scan_shift.log
