@@ -516,6 +516,14 @@ port 0, 34% in port 7 and 51% in the shared region, because the placer draws
 the arm's cells towards the shared region (the check counts the cell area
 inside each region's rectangle).
 
+The tile areas in ``flow/settings.tcl`` come from one synthesis and do not
+follow the netlist, so the floorplan check holds the start to the
+specification's 54%: the settings' utilization must be 54%, and the placed
+utilization over the L within 1.5 points of it either way (52.5% to 55.5%).
+The band takes the CI placement, which skips repair and reads about a point
+lower than the flow's, and a few hundred square microns of RTL change. A
+netlist that leaves it needs new tile areas.
+
 Without a fence the placer drew a thousand of a port's registers out of its
 tile towards the shared region, and the port's tree had to reach them. The
 place stage therefore fences each port's cells into its tile during global

@@ -31,6 +31,10 @@ selftest: $(FLOW_OUT)/3_3_place.odb
 	! FLOW_DIR=$(FLOW_OUT) CHECK_SETTINGS=tests/selftest/broken_settings.tcl \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(LOGS)/selftest_floorplan.log 2>&1
 	grep -q "^FAIL" $(LOGS)/selftest_floorplan.log
+	! FLOW_DIR=$(FLOW_OUT) CHECK_SETTINGS=tests/selftest/start_settings.tcl \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(LOGS)/selftest_start.log 2>&1
+	grep -q "^FAIL settings start at 60" $(LOGS)/selftest_start.log
+	grep -q "^FAIL utilization over the L at the start is 4" $(LOGS)/selftest_start.log
 	! FLOW_DIR=$(FLOW_OUT) CHECK_MODE=shift CHECK_SDC=tests/selftest/shift_case.sdc \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/ci_checks.tcl > $(LOGS)/selftest_shift_case.log 2>&1
 	grep -q "^ci: FAIL check_setup is not clean" $(LOGS)/selftest_shift_case.log

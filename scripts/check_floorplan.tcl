@@ -86,6 +86,25 @@ puts [format "utilization over the L: %.1f%% (%.0f of %.0f um2)" [expr {100 * $u
 if {$utilization_l > 0.70} {
   fail "utilization over the L above 70%"
 }
+
+# Starting utilization: 54% in the settings, and over the L of a placed database that has
+# no signal wires yet within the plan's tolerance. Routing adds the tree and repair cells.
+set start_utilization 0.54
+set start_tolerance 0.015
+if {abs($utilization - $start_utilization) > 1e-9} {
+  fail "settings start at [expr {100 * $utilization}]% utilization, 54% needed"
+}
+set has_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set has_wires 1
+    break
+  }
+}
+if {!$has_wires && abs($utilization_l - $start_utilization) > $start_tolerance} {
+  fail [format "utilization over the L at the start is %.1f%%, outside 54%% +/- %.1f points" \
+    [expr {100 * $utilization_l}] [expr {100 * $start_tolerance}]]
+}
 foreach name [lsort [array names region]] {
   lassign $region($name) x0 y0 x1 y1
   set x0 [expr {max($x0, $m)}]; set y0 [expr {max($y0, $m)}]
@@ -261,14 +280,7 @@ foreach bterm [$block getBTerms] {
 }
 # A routed database's signal wires, read from a DEF of it: this OpenROAD's Tcl gives no way
 # to walk a wire's shapes.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
+if {$has_wires} {
   set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_floorplan_[pid].def]
   write_def $def_file
   set in_nets 0
