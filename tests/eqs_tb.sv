@@ -890,6 +890,8 @@ module eqs_tb;
     end
     if (addr >= A_SCHED && addr < A_SCHED + 16'h10 && addr[1:0] == 2'd1 && data[23:0] == 0)
       return 1'b1;
+    if (addr >= A_SCHED && addr < A_SCHED + 16'h10 && addr[1:0] != 2'd0 && m_sched_run[addr[3:2]])
+      return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1678,6 +1680,7 @@ module eqs_tb;
     wait_live(0, 4000, "cqf");
     schedule_sweep();
     phase_sweep();
+    independent_starts();
   endtask
 
   // Lists of sixteen short entries on every port, each class open in two neighbouring entries, no egress
@@ -1876,6 +1879,7 @@ module eqs_tb;
     run_case("drops");
     wait_live(0, 4000, "drops");
     frame_compare_sweep();
+    held_drop_link();
   endtask
 
   // Distinct values in every writable register of every port and schedule, read back, then reset values
@@ -2058,6 +2062,7 @@ module eqs_tb;
     reg_write(port_reg(1, R_LIST_CONTROL), 32'h0);
     reg_expect(port_reg(1, R_LIST_CONTROL), 32'h0, 32'h1);
     reg_write(A_ENTRY + 16'(32 + 2), 32'hFF00_0040);
+    running_schedule_writes();
 
     // Stream entry rewritten while its stream flows: old or new, never a mix
     entry_a = {7'd0, 1'b0, 1'b1, 3'd6, 3'd1, 2'd0, 14'd2000, 1'b1};
@@ -2389,6 +2394,226 @@ module eqs_tb;
     gate_change(1, ptp_count, 420);
     valid_within(100, "clk_ptp restarted");
     wait_live(0, 3000, "after the stopped clk_ptp");
+    shaper_without_time();
+  endtask
+
+  // A far past base delays only its own start. Port 2 and schedule 2 step from bases almost 2^39 ticks
+  // back, which takes them hours; port 5 and schedule 3, started just after from bases a few ticks back,
+  // must still start at their next whole cycle.
+  localparam longint FAR_BEHIND = (longint'(1) << 39) - (longint'(1) << 24);
+
+  task automatic independent_starts();
+    logic [39:0] run_tick;
+    logic [39:0] first_start;
+    logic [31:0] value;
+    int          handles [3];
+    int          passed;
+
+    // Lists of 120 ticks
+    search_list(2, 24'd120);
+    search_list(5, 24'd120);
+    set_base(port_reg(2, R_LIST_BASE_LOW), ptp_count - 40'(FAR_BEHIND));
+    reg_write(port_reg(2, R_LIST_CONTROL), 32'h1);
+    set_base(port_reg(5, R_LIST_BASE_LOW), ptp_count - 40'd50);
+    reg_write(port_reg(5, R_LIST_CONTROL), 32'h1);
+    run_tick = ptp_count;
+    first_start = past_start(m_list_base[5], m_list_cycle[5], run_tick);
+    search_frames(5, 24'd120, first_start);
+    wait_ticks(130);
+    reg_read(port_reg(5, R_LIST_CONTROL), value);
+    if (value[1:0] !== 2'b11)
+      fail($sformatf("independent starts: LIST_CONTROL[5] reads %08h %0d ticks after its run bit, behind a far base",
+                     value, sdiff(ptp_count, run_tick)));
+    reg_write(port_reg(2, R_LIST_CONTROL), 32'h0);
+    search_done("list started behind a far base");
+
+    // Schedules, with a stream on schedule 3 whose gate is closed in both phases
+    reg_write(A_STREAM + 16'd80, {7'd0, 1'b0, 1'b0, 3'd3, 3'd3, 2'd3, 14'd2000, 1'b1});
+    reg_write(A_SCHED + 16'd9, 32'd60);
+    set_base(A_SCHED + 16'd10, ptp_count - 40'(FAR_BEHIND));
+    reg_write(A_SCHED + 16'd8, 32'h1);
+    reg_write(A_SCHED + 16'd13, 32'd2000);
+    set_base(A_SCHED + 16'd14, ptp_count - 40'd40);
+    reg_write(A_SCHED + 16'd12, 32'h1);
+    run_tick = ptp_count;
+    first_start = past_start(m_sched_base[3], m_sched_cycle[3], run_tick);
+    for (int n = 0; n < 3; n++) begin
+      wait_ticks(int'(sdiff(first_start + 40'(20 + 100 * n), ptp_count)));
+      handles[n] = next_handle;
+      send(make_desc(new_handle(), 200, 4, 0, 1'b1, 80, n));
+    end
+    wait_live(0, 1000, "schedule started behind a far base");
+    passed = 0;
+    foreach (handles[n])
+      if (r_commit_cycle[handles[n]] >= 0)
+        passed++;
+    if (passed > 0)
+      fail($sformatf("independent starts: schedule 3 due at tick %0d, behind a far base: %0d of 3 passed its closed gates",
+                     first_start, passed));
+    reg_write(A_SCHED + 16'd8, 32'h0);
+    reg_write(A_SCHED + 16'd12, 32'h0);
+  endtask
+
+  // Drop words held on the drop link: five over-MAX_FRAME drops of port 0 wait there, and the descriptors
+  // taken behind them for idle ports 3 and 4 must still reach their links with the usual latency
+  task automatic held_drop_link();
+    int handles [7];
+    int taken;
+    int h;
+    reg_write(port_reg(0, R_MAX_FRAME + 1), 32'd100);
+    drop_mode = 0;
+    wait_cycles(4);
+    for (int n = 0; n < 7; n++) begin
+      handles[n] = next_handle;
+      r_accept_cycle[handles[n]] = -1;
+      if (n < 5)
+        send_random(0, 1, 200);
+      else
+        send_random(n - 2, 1, 64);
+    end
+    wait_cycles(400);
+    taken = 0;
+    foreach (handles[n])
+      if (r_accept_cycle[handles[n]] >= 0)
+        taken++;
+    $display("held drop link: %0d of 7 descriptors taken while drop_ready was low", taken);
+    for (int n = 5; n < 7; n++) begin
+      h = handles[n];
+      if (r_accept_cycle[h] >= 0 && r_commit_cycle[h] < 0)
+        fail($sformatf("held drop link: handle %05h for idle port %0d, taken in cycle %0d, no first beat 400 cycles later",
+                       h, n - 2, r_accept_cycle[h]));
+      else if (r_accept_cycle[h] >= 0 && r_commit_cycle[h] - r_accept_cycle[h] > 10)
+        fail($sformatf("held drop link: handle %05h for idle port %0d, first beat %0d edges after its take, limit 10",
+                       h, n - 2, r_commit_cycle[h] - r_accept_cycle[h]));
+    end
+    drop_mode = 1;
+    wait_live(0, 1000, "held drop link");
+    reg_write(port_reg(0, R_MAX_FRAME + 1), 32'd16383);
+  endtask
+
+  // Writes of SCHED_CYCLE and SCHED_BASE to a running schedule are refused, and its phase keeps the cycle
+  // and base that stand. Schedule 1 runs with T = 300 from base +73, and at +1,030 T = 500 and base +1,110
+  // are written. Stream 40 takes class 2 or 5 by phase, and stream 41 is open in phase 0 only.
+  task automatic running_schedule_writes();
+    logic [39:0] origin;
+    logic [39:0] new_base;
+    logic [2:0]  phases;
+    int          handles [$];
+    int          checked;
+    int          wrong;
+    reg_write(A_STREAM + 16'd40, {7'd0, 1'b1, 1'b1, 3'd5, 3'd2, 2'd1, 14'd2000, 1'b1});
+    reg_write(A_STREAM + 16'd41, {7'd0, 1'b0, 1'b1, 3'd5, 3'd2, 2'd1, 14'd2000, 1'b1});
+    reg_write(A_SCHED + 16'd5, 32'd300);
+    origin = ptp_count + 40'd40;
+    new_base = origin + 40'd1110;
+    set_base(A_SCHED + 16'd6, origin + 40'd73);
+    reg_write(A_SCHED + 16'd4, 32'h1);
+    fork
+      while (sdiff(ptp_count, origin + 40'd2300) < 0) begin
+        handles.push_back(next_handle);
+        send(make_desc(new_handle(), 100, 6, 0, 1'b1, 40 + handles.size() % 2, handles.size()));
+        wait_ticks(50);
+      end
+      begin
+        wait_ticks(int'(sdiff(origin + 40'd1030, ptp_count)));
+        reg_write_refused(A_SCHED + 16'd5, 32'd500);
+        reg_write_refused(A_SCHED + 16'd6, new_base[31:0]);
+        reg_write_refused(A_SCHED + 16'd7, {24'h0, new_base[39:32]});
+        reg_expect(A_SCHED + 16'd5, 32'd300, 32'hFFFF_FFFF);
+        reg_expect(A_SCHED + 16'd6, 32'(origin + 40'd73), 32'hFFFF_FFFF);
+      end
+    join
+    wait_live(0, 2000, "running schedule writes");
+
+    // stream 41 passes in phase 0 and is dropped in phase 1, where the phase is certain
+    checked = 0;
+    wrong = 0;
+    foreach (handles[i]) begin
+      if (r_desc[handles[i]][41:34] != 8'd41)
+        continue;
+      phases = sched_phases(1, r_accept_tick[handles[i]]);
+      if (phases == 3'b001 || phases == 3'b010) begin
+        checked++;
+        if ((r_commit_cycle[handles[i]] >= 0) != (phases == 3'b001))
+          wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("running schedule 1: %0d of %0d stream 41 descriptors met a phase other than T = 300 from +73",
+                     wrong, checked));
+    reg_write(A_SCHED + 16'd4, 32'h0);
+  endtask
+
+  // Shapers go on while rst_ptp_n holds time invalid. Shaper 0 of port 6 (class 2, 2,693/256 bytes a
+  // tick) is charged 8,020 bytes just before the reset; its credit must recover at the idle slope, and a
+  // second frame that it holds must leave once the charge is paid back, all before the release.
+  localparam int IDLE_SLOPE = 2693;
+
+  task automatic shaper_without_time();
+    int          first;
+    int          second;
+    longint      payback;
+    logic [39:0] asserted;
+    logic [39:0] requested [2];
+    logic [39:0] acked [2];
+    logic [31:0] credit [3];
+    longint      rise;
+    longint      least;
+    reg_write(port_reg(6, R_SHAPER_CONTROL), 32'((IDLE_SLOPE << 4) | (2 << 1) | 1));
+    first = next_handle;
+    send_random(6, 2, 8000);
+    wait_live(0, 200, "shaper before the clk_ptp reset");
+    payback = (longint'(8020) * 256 + IDLE_SLOPE - 1) / IDLE_SLOPE;
+
+    #0.37;
+    rst_ptp_n = 1'b0;
+    asserted = ptp_count;
+    time_ok = 1'b0;
+    gate_change(1, ptp_count, 4);
+    for (int s = 0; s < 4; s++)
+      m_sched_amb_until[s] = ptp_count + 40'd100000;
+
+    // Credit 75 and 450 ticks into the reset
+    wait_ticks(75);
+    requested[0] = ptp_count;
+    reg_read(port_reg(6, R_SHAPER_CREDIT), credit[0]);
+    acked[0] = ptp_count;
+    wait_ticks(int'(sdiff(asserted + 40'd450, ptp_count)));
+    requested[1] = ptp_count;
+    reg_read(port_reg(6, R_SHAPER_CREDIT), credit[1]);
+    acked[1] = ptp_count;
+    rise = longint'($signed(credit[1])) - longint'($signed(credit[0]));
+    least = (sdiff(requested[1], acked[0]) - 6) * IDLE_SLOPE;
+    $display("shaper without time: credit %0d, then %0d after %0d to %0d ticks", $signed(credit[0]),
+             $signed(credit[1]), sdiff(requested[1], acked[0]), sdiff(acked[1], requested[0]));
+    if (rise < least)
+      fail($sformatf("shaper without time: SHAPER_CREDIT[6][0] rose %0d in %0d ticks of rst_ptp_n, slope due %0d",
+                     rise, sdiff(requested[1], acked[0]), least));
+
+    // A frame held by the negative credit, and the credit cut back to zero once the class is empty
+    second = next_handle;
+    send_random(6, 2, 64);
+    wait_ticks(int'(sdiff(r_commit_tick[first] + 40'(payback + 40), ptp_count)));
+    reg_read(port_reg(6, R_SHAPER_CREDIT), credit[2]);
+    if (r_commit_cycle[second] < 0 || sdiff(r_commit_tick[second], r_commit_tick[first] + 40'(payback + 16)) > 0)
+      fail($sformatf("shaper without time: the frame held by the credit %s, due by tick %0d in rst_ptp_n",
+                     r_commit_cycle[second] < 0 ? "has not left" : $sformatf("left at tick %0d", r_commit_tick[second]),
+                     r_commit_tick[first] + 40'(payback + 16)));
+    if (longint'($signed(credit[2])) < 0 || longint'($signed(credit[2])) > IDLE_SLOPE)
+      fail($sformatf("shaper without time: SHAPER_CREDIT[6][0] reads %0d with the class empty, expected 0 to %0d",
+                     $signed(credit[2]), IDLE_SLOPE));
+
+    // Release
+    @(posedge clk_ptp);
+    rst_ptp_n <= 1'b1;
+    time_ok = 1'b1;
+    gate_change(1, ptp_count,
+                int'(sdiff(past_start(m_list_base[1], m_list_cycle[1], ptp_count + 40'd20), ptp_count)) + 4);
+    for (int s = 0; s < 4; s++)
+      m_sched_amb_until[s] = ptp_count + 40'h7F_FFFF_FFFF;
+    valid_within(100, "the clk_ptp reset with a shaper recovering");
+    wait_live(0, 1000, "shaper after the clk_ptp reset");
+    reg_write(port_reg(6, R_SHAPER_CONTROL), 32'h0);
   endtask
 
   // clk_cfg reset alone during accesses
@@ -2484,7 +2709,7 @@ module eqs_tb;
   // Lists started from bases far in the past, on every port, with long cycles: the first class 1 frame goes
   // exactly at the first whole cycle, the class 2 frame half a cycle later
   task automatic list_start_sweep();
-    logic [23:0] cycles [8] = '{24'hFFFFFE, 24'h800002, 24'h5A5A5A, 24'h123456, 24'd100004, 24'd4098, 24'd1000,
+    logic [23:0] cycles [8] = '{24'hFFFFFE, 24'h800002, 24'h5A5A5A, 24'h123456, 24'd100004, 24'd4098, 24'd3000,
                                 24'hABCDE};
     int          counts [8] = '{3001, 2, 1500, 5, 2999, 1001, 2048, 777};
     int          early [8];
@@ -2497,7 +2722,8 @@ module eqs_tb;
       reg_write(port_reg(p, R_LIST_CYCLE), 32'(cycles[p]));
       reg_write(port_reg(p, R_DEFAULT_GATES), 32'h00);
     end
-    // ports reach their starts one after the other, so the start leaves room for all 11,333 steps
+    // Every cycle is longer than the 2,600 ticks to the start, so the start is the one whole cycle that a
+    // list can reach, whether the lists search together or in turn (11,333 steps in all)
     start = ptp_count + 40'd2600;
     for (int p = 0; p < 8; p++) begin
       set_base(port_reg(p, R_LIST_BASE_LOW), start - 40'(longint'(counts[p] + 1) * longint'(cycles[p])));
