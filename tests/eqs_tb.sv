@@ -269,16 +269,19 @@ module eqs_tb;
     return view_gates(p, n, 0, t)[q] || view_gates(p, n, 1, t)[q];
   endfunction
 
-  // Guard with the time synchronizer's lag: some t' in [t-TOL, t] must keep the gate open for the frame
+  // Guard rule at the block's own commit tick, which lags the bench's t by up to TICK_TOL ticks: some t'
+  // in [t-TOL, t] must keep the gate open for latency + wire ticks + 1. close is the first closed tick
+  // from t on.
   function automatic int guard_check(input int p, input int q, input logic [39:0] t, input int length,
-                                     input int latency);
+                                     input int latency, output logic [39:0] close);
     int n;
     int span;
     logic [39:0] first;
     bit closed [1024];
     bit fits;
-    span = latency + wire_ticks(length);
+    span = latency + wire_ticks(length) + 1;
     first = t - 40'(TICK_TOL);
+    close = t + 40'(span);
     n = find_epoch(p, first);
     if (n != find_epoch(p, t + 40'(span)) || ep_either[p][n % EPOCHS])
       return -1;
@@ -287,6 +290,9 @@ module eqs_tb;
       return -1;
     for (int u = 0; u < span + TICK_TOL && u < 1024; u++)
       closed[u] = !view_gates(p, n, 0, first + 40'(u))[q];
+    for (int u = span + TICK_TOL - 1; u >= TICK_TOL; u--)
+      if (u < 1024 && closed[u])
+        close = first + 40'(u);
     for (int o = 0; o <= TICK_TOL; o++) begin
       fits = 1'b1;
       for (int u = o; u < o + span && u < 1024; u++)
@@ -575,6 +581,7 @@ module eqs_tb;
     int q;
     int length;
     int g;
+    logic [39:0] close;
     h = int'(word[15:0]);
     q = int'(word[36:34]);
     length = int'(word[33:20]);
@@ -595,10 +602,12 @@ module eqs_tb;
     if (!gate_may_be_open(p, q, first_tick) && !gate_may_be_open(p, q, first_tick - 40'd1) &&
         !gate_may_be_open(p, q, first_tick - 40'd2))
       fail($sformatf("handle %05h committed on port %0d while gate %0d was closed", word[19:0], p, q));
-    g = guard_check(p, q, first_tick, length, commit_latency[p]);
+    g = guard_check(p, q, first_tick, length, commit_latency[p], close);
     if (g == 0)
-      fail($sformatf("guard: handle %05h (%0d bytes, class %0d) committed on port %0d at tick %0d runs past the close",
-                     word[19:0], length, q, p, first_tick));
+      fail($sformatf("guard: handle %05h (%0d bytes, class %0d) committed on port %0d at tick %0d, close at %0d: %s",
+                     word[19:0], length, q, p, first_tick, close,
+                     $sformatf("t + EGRESS_LATENCY (%0d) + %0d + 1 <= close fails for t >= %0d", commit_latency[p],
+                               wire_ticks(length), first_tick - 40'(TICK_TOL))));
     if (r_min_commit[h] > 0 && sdiff(first_tick, 40'(r_min_commit[h])) < 0)
       fail($sformatf("handle %05h committed at tick %0d, before tick %0d", word[19:0], first_tick, r_min_commit[h]));
     if (r_max_commit[h] > 0 && sdiff(first_tick, 40'(r_max_commit[h])) > 0)
@@ -1605,6 +1614,7 @@ module eqs_tb;
     six_to_port5();
     alternate_port5(200);
     six_to_port5();
+    burst_slots();
     issue_figure = int'(199 * 1000 / (last_commit - first_commit));
     $display("FIGURE accept_per_kcycle %0d", accept_figure * 1000 / 4000);
     $display("FIGURE issue_per_kcycle %0d", issue_figure);
@@ -1733,6 +1743,240 @@ module eqs_tb;
     run_case("guard_next");
     wait_live(0, 4000, "guard_next");
     short_entries();
+    guard_list_end();
+    guard_long_entries();
+    guard_random_lists();
+  endtask
+
+  // Every port runs 32 entries of 4 ticks, or of 4 and 5 on odd ports, with class 7 open only in the last
+  // three. The other classes keep their gates there, so that nothing else opens. Class 7 gets 20-byte frames,
+  // which fit its open run of 12 to 15 ticks, each followed by one of 550 bytes (23 ticks), which never does.
+  task automatic guard_list_end();
+    logic [7:0]  gates [32];
+    int          interval;
+    int          total;
+    logic [39:0] start;
+    logic [39:0] stop;
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < 29; e++)
+        gates[e] = {1'b0, 7'($urandom_range(0, 127))};
+      for (int e = 29; e < 32; e++)
+        gates[e] = {1'b1, gates[28][6:0]};
+      total = 0;
+      for (int e = 0; e < 32; e++) begin
+        interval = 4 + (p % 2) * ((e + p / 2) % 2);
+        reg_write(A_ENTRY + 16'(32 * p + e), {gates[e], 24'(interval)});
+        total += interval;
+      end
+      reg_write(port_reg(p, R_LIST_LENGTH), 32'd32);
+      reg_write(port_reg(p, R_LIST_CYCLE), 32'(total));
+      reg_write(port_reg(p, R_DEFAULT_GATES), 32'(gates[0]));
+      reg_write(port_reg(p, R_EGRESS_LATENCY), 32'd0);
+    end
+    start = ptp_count + 40'd400;
+    for (int p = 0; p < 8; p++) begin
+      set_base(port_reg(p, R_LIST_BASE_LOW), start + 40'(11 * p));
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+    end
+
+    // A new pair whenever class 7 is empty
+    stop = start + 40'd3000;
+    while (sdiff(ptp_count, stop) < 0) begin
+      for (int p = 0; p < 8; p++) begin
+        if (live_port_class[p][7] == 0 && !queued_for(p)) begin
+          send_random(p, 7, 20);
+          send_random(p, 7, 550);
+        end
+      end
+      @(posedge clk_ptp);
+    end
+    stop_guard_lists("guard at the end of the list");
+  endtask
+
+  function automatic bit queued_for(input int p);
+    foreach (send_queue[i])
+      if (int'(send_queue[i][44:42]) == p)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stop_guard_lists(input string what);
+    for (int p = 0; p < 8; p++) begin
+      reg_write(port_reg(p, R_DEFAULT_GATES), 32'hFF);
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h0);
+      reg_write(port_reg(p, R_EGRESS_LATENCY), 32'd10);
+    end
+    wait_live(0, 4000, what);
+  endtask
+
+  // Class c is open for 4,242 ticks a cycle, in entries of 641, 1,656 (with class d), 524 and 1,421 ticks,
+  // and closed in a last entry of 300 to 650 ticks and by default. With an egress latency of 7, frames of
+  // 2,106 bytes (86 ticks) come one at a time, each as soon as the class is empty, in the last 200 ticks of
+  // each open run, where the bound must come down to the close.
+  task automatic guard_long_entries();
+    int          intervals [5] = '{641, 1656, 524, 1421, 0};
+    int          run_class [8];
+    int          total [8];
+    logic [39:0] close [8];
+    logic [39:0] start;
+    logic [39:0] stop;
+    logic [7:0]  open_c;
+    logic [7:0]  open_d;
+    longint      ahead;
+    for (int p = 0; p < 8; p++) begin
+      run_class[p] = (p + 3) % 8;
+      open_c = 8'h1 << run_class[p];
+      open_d = 8'h1 << ((run_class[p] + 1 + p % 7) % 8);
+      intervals[4] = 300 + 50 * p;
+      total[p] = 0;
+      for (int e = 0; e < 5; e++) begin
+        reg_write(A_ENTRY + 16'(32 * p + e), {e == 4 ? 8'h00 : e == 1 ? open_c | open_d : open_c, 24'(intervals[e])});
+        total[p] += intervals[e];
+      end
+      reg_write(port_reg(p, R_LIST_LENGTH), 32'd5);
+      reg_write(port_reg(p, R_LIST_CYCLE), 32'(total[p]));
+      reg_write(port_reg(p, R_DEFAULT_GATES), 32'(~open_c));
+      reg_write(port_reg(p, R_EGRESS_LATENCY), 32'd7);
+    end
+    start = ptp_count + 40'd400;
+    for (int p = 0; p < 8; p++) begin
+      set_base(port_reg(p, R_LIST_BASE_LOW), start + 40'(29 * p));
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+      close[p] = start + 40'(29 * p + 4242);
+    end
+
+    // Two open runs on every port
+    stop = close[7] + 40'(total[7]);
+    while (sdiff(ptp_count, stop) < 0) begin
+      for (int p = 0; p < 8; p++) begin
+        ahead = sdiff(close[p], ptp_count);
+        if (ahead <= 0)
+          close[p] = close[p] + 40'(total[p]);
+        else if (ahead <= 200 && ahead % 3 == 0 && live_port_class[p][run_class[p]] == 0 && !queued_for(p))
+          send_random(p, run_class[p], 2106);
+      end
+      @(posedge clk_ptp);
+    end
+    stop_guard_lists("guard in entries over 1,023 ticks");
+  endtask
+
+  // Random lists on every port: two to eight entries of 4 to 1,800 ticks with random gates, a cycle that may
+  // cut the last entry short or hold it, a random egress latency, and frames of every class up to 4,000 bytes
+  task automatic guard_random_lists();
+    int          count;
+    int          interval;
+    int          total;
+    logic [39:0] start;
+    logic [39:0] stop;
+    for (int p = 0; p < 8; p++) begin
+      count = $urandom_range(2, 8);
+      total = 0;
+      for (int e = 0; e < count; e++) begin
+        case ($urandom_range(0, 2))
+          0: interval = $urandom_range(4, 40);
+          1: interval = $urandom_range(41, 1023);
+          default: interval = $urandom_range(1024, 1800);
+        endcase
+        reg_write(A_ENTRY + 16'(32 * p + e), {8'($urandom_range(0, 255)), 24'(interval)});
+        total += interval;
+      end
+      reg_write(port_reg(p, R_LIST_LENGTH), 32'(count));
+      reg_write(port_reg(p, R_LIST_CYCLE), 32'(total + $urandom_range(0, 300) - $urandom_range(0, interval - 4)));
+      reg_write(port_reg(p, R_DEFAULT_GATES), 32'($urandom_range(0, 255)));
+      reg_write(port_reg(p, R_EGRESS_LATENCY), 32'($urandom_range(0, 40)));
+    end
+    start = ptp_count + 40'd400;
+    for (int p = 0; p < 8; p++) begin
+      set_base(port_reg(p, R_LIST_BASE_LOW), start + 40'($urandom_range(0, 200)));
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+    end
+    stop = start + 40'd3000;
+    while (sdiff(ptp_count, stop) < 0) begin
+      send_random($urandom_range(0, 7), $urandom_range(0, 7),
+                  $urandom_range(0, 1) == 1 ? $urandom_range(64, 1518) : $urandom_range(1519, 4000));
+      wait_cycles($urandom_range(2, 8));
+    end
+    stop_guard_lists("guard on random lists");
+  endtask
+
+  // A burst of count descriptors of 100 bytes for the empty class c of port p, taken one a cycle from edge
+  // T. One class alone commits every two cycles, so the first beats are due at T + 8, T + 10 and so on.
+  // With lower of 0 or more, that class first holds a backlog behind a paused link, which starts to drain
+  // delay cycles before the burst is offered. The burst must then still go every two cycles, with no lower
+  // frame between its first beats.
+  task automatic class_burst(input int p, input int c, input int count, input int lower, input int delay);
+    int     burst [6];
+    int     backlog [20];
+    int     commits;
+    longint taken;
+    string  what;
+    string  beats;
+    bit     late;
+    what = $sformatf("burst of %0d for class %0d of port %0d", count, c, p);
+    if (lower >= 0) begin
+      what = $sformatf("%s, %0d cycles into a backlog of class %0d", what, delay, lower);
+      tx_mode[p] = 2;
+      foreach (backlog[n]) begin
+        backlog[n] = next_handle;
+        send_random(p, lower, 64);
+      end
+      wait_sent();
+      wait_cycles(20);
+      commits = link_commits[p];
+      tx_mode[p] = 0;
+      while (link_commits[p] == commits)
+        @(posedge clk_core);
+      wait_cycles(delay);
+    end
+    for (int n = 0; n < count; n++) begin
+      burst[n] = next_handle;
+      send_random(p, c, 100);
+    end
+    wait_live(0, 1000, what);
+
+    taken = r_accept_cycle[burst[0]];
+    for (int n = 1; n < count; n++) begin
+      if (r_accept_cycle[burst[n]] != taken + n) begin
+        fail($sformatf("%s: descriptor %0d taken at edge T + %0d, not one a cycle", what, n,
+                       r_accept_cycle[burst[n]] - taken));
+        return;
+      end
+    end
+    beats = $sformatf("%0d", r_commit_cycle[burst[0]] - taken);
+    late = 1'b0;
+    for (int n = 0; n < count; n++) begin
+      if (n > 0)
+        beats = $sformatf("%s, %0d", beats, r_commit_cycle[burst[n]] - taken);
+      if (lower < 0 && r_commit_cycle[burst[n]] != taken + 8 + 2 * n)
+        late = 1'b1;
+      if (lower >= 0 && n > 0 && r_commit_cycle[burst[n]] != r_commit_cycle[burst[n - 1]] + 2)
+        late = 1'b1;
+    end
+    if (late && lower < 0)
+      fail($sformatf("%s: first beats at T + %s, due every two edges from T + 8 (one class alone commits every two cycles)",
+                     what, beats));
+    if (late && lower >= 0)
+      fail($sformatf("%s: first beats at T + %s, due every two edges from the first (one class alone commits every two cycles)",
+                     what, beats));
+    if (lower >= 0) begin
+      foreach (backlog[n]) begin
+        if (r_commit_cycle[backlog[n]] > r_commit_cycle[burst[0]] &&
+            r_commit_cycle[backlog[n]] < r_commit_cycle[burst[count - 1]])
+          fail($sformatf("%s: lower class %0d committed at T + %0d while class %0d held a descriptor (first beats at T + %s)",
+                         what, lower, r_commit_cycle[backlog[n]] - taken, c, beats));
+      end
+    end
+  endtask
+
+  // Bursts of three, four and six into an empty class, on idle ports and behind a lower class's backlog
+  task automatic burst_slots();
+    int sizes [3] = '{3, 4, 6};
+    for (int n = 0; n < 24; n++) begin
+      wait_cycles(n % 8 == 7 ? 400 : 30);
+      class_burst(n % 8, (3 * n + 1) % 8, sizes[n % 3], -1, 0);
+    end
+    for (int n = 0; n < 36; n++)
+      class_burst((n + 5) % 8, 5 + n % 3, sizes[n % 3], n % 5, n / 3);
   endtask
 
   // Every shaper of every port: charge, credit readback, frozen credit and the wait it gives
