@@ -165,6 +165,7 @@ module eqs #(
   logic        desc_ready_q;
   logic        accept_event;
   logic        ingress_busy;
+  logic [1:0]  ingress_reserve;
   logic        drop_space;
   logic [7:0]  credit_return;
   logic [7:0]  credit_return_seen;
@@ -181,6 +182,7 @@ module eqs #(
     .desc_ready(desc_ready_q),
     .accept_pulse(accept_event),
     .buffer_busy(ingress_busy),
+    .buffer_reserve(ingress_reserve),
     .drop_space(drop_space),
     .table_hold(filter_valid),
     .credit_return(credit_return_seen),
@@ -274,6 +276,7 @@ module eqs #(
     .push_word(drop_word),
     .reserve(ingress_valid),
     .release_accepted(enqueue_stage_valid & ~enqueue_stage_drop),
+    .buffer_reserve(ingress_reserve),
     .drop_space(drop_space),
     .drop_valid(drop_valid_q),
     .drop_data(drop_data),

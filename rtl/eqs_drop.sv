@@ -1,8 +1,8 @@
-// Drop return link: an output register with a four-entry queue behind it, five words in all.
-// The pipeline behind the ingress never stalls, so every descriptor that leaves the ingress
-// reserves a word here until it is either handed to its port or its drop word is taken, and
-// the ingress lets a descriptor go only while fewer than five are reserved. With the link
-// taking a word every cycle that still admits one descriptor a cycle.
+// Drop return link: an output register with a six-entry queue behind it, seven words in all.
+// The pipeline behind the ingress never stalls, so each descriptor holds a word here from the
+// edge that takes it until it is handed to its port or its drop word is taken. The ingress
+// raises desc_ready only while the held words, plus one for a take in the next cycle, fit in
+// the seven, so a held drop link stops the input before a descriptor is taken, never behind it.
 module eqs_drop (
   input  logic        clk,
   input  logic        rst,
@@ -10,6 +10,7 @@ module eqs_drop (
   input  logic [28:0] push_word,
   input  logic        reserve,
   input  logic        release_accepted,
+  input  logic [1:0]  buffer_reserve,
   output logic        drop_space,
   output logic        drop_valid,
   output logic [31:0] drop_data,
@@ -20,13 +21,14 @@ module eqs_drop (
 
   import eqs_pkg::*;
 
-  localparam int CAPACITY = 5;
+  localparam int DEPTH = 6;
+  localparam int CAPACITY = DEPTH + 1;
 
   logic             out_valid_q;
   logic [28:0]      out_word_q;
-  logic [28:0]      queue_word [4];
-  logic [1:0]       read_pointer_q;
-  logic [1:0]       write_pointer_q;
+  logic [28:0]      queue_word [DEPTH];
+  logic [2:0]       read_pointer_q;
+  logic [2:0]       write_pointer_q;
   logic [2:0]       queue_count_q;
   logic             pop;
   logic             refill;
@@ -60,27 +62,33 @@ module eqs_drop (
   end
 
   // Queue
+  logic [2:0] read_pointer_next;
+  logic [2:0] write_pointer_next;
+
+  assign read_pointer_next = (read_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
+  assign write_pointer_next = (write_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer_q <= 2'd0;
-      write_pointer_q <= 2'd0;
+      read_pointer_q <= 3'd0;
+      write_pointer_q <= 3'd0;
       queue_count_q <= 3'd0;
     end else begin
       if (queue_read) begin
-        read_pointer_q <= read_pointer_q + 2'd1;
+        read_pointer_q <= read_pointer_next;
       end
       if (queue_write) begin
-        write_pointer_q <= write_pointer_q + 2'd1;
+        write_pointer_q <= write_pointer_next;
       end
       queue_count_q <= queue_count_q + 3'(queue_write) - 3'(queue_read);
     end
   end
 
-  for (genvar n = 0; n < 4; n++) begin : g_queue
+  for (genvar n = 0; n < DEPTH; n++) begin : g_queue
     logic [28:0] word_q;
 
     always_ff @(posedge clk) begin
-      if (queue_write && write_pointer_q == 2'(n)) begin
+      if (queue_write && write_pointer_q == 3'(n)) begin
         word_q <= push_word;
       end
     end
@@ -104,7 +112,9 @@ module eqs_drop (
     end
   end
 
-  assign drop_space = reserved_q < 3'(CAPACITY);
+  // Room for the skid buffer's entries and a take at the next edge. We keep drop_ready out of
+  // this term because it arrives late, so a word taken in this cycle frees its room a cycle later.
+  assign drop_space = ({1'b0, reserved_q} + 4'(buffer_reserve)) < 4'(CAPACITY);
 
   // Link and counter events
   logic [2:0] out_reason;

@@ -1,8 +1,9 @@
 // Descriptor input: a two-entry skid buffer with a registered ready, and the per-port credits.
 // The skid buffer runs on the ungated clock so that a descriptor can be taken while the shared
 // region is still stopped; the credits run in the shared region, which is always awake while the
-// buffer holds a descriptor. A descriptor leaves the buffer only when its port has a credit, the
-// drop link can absorb it, and the register port does not own the stream table in that cycle.
+// buffer holds a descriptor. A descriptor leaves the buffer only when its port has a credit and
+// the register port does not own the stream table in that cycle. The drop link acts on the ready
+// alone, so a descriptor once taken never waits for it.
 module eqs_ingress (
   input  logic        clk,
   input  logic        clk_shared,
@@ -12,6 +13,7 @@ module eqs_ingress (
   output logic        desc_ready,
   output logic        accept_pulse,
   output logic        buffer_busy,
+  output logic [1:0]  buffer_reserve,
   input  logic        drop_space,
   input  logic        table_hold,
   input  logic [7:0]  credit_return,
@@ -36,7 +38,7 @@ module eqs_ingress (
   // Leave condition
   assign take = desc_valid & ready_q;
   assign head_port = head_q[DESC_PORT_LSB +: 3];
-  assign advance = head_valid_q & credit_available[head_port] & drop_space & ~table_hold;
+  assign advance = head_valid_q & credit_available[head_port] & ~table_hold;
   assign head_free = advance | ~head_valid_q;
 
   // Skid buffer control
@@ -51,10 +53,10 @@ module eqs_ingress (
       if (head_free) begin
         head_valid_q <= spare_valid_q | take;
         spare_valid_q <= 1'b0;
-        ready_q <= 1'b1;
+        ready_q <= drop_space;
       end else begin
         spare_valid_q <= spare_valid_q | take;
-        ready_q <= ~(spare_valid_q | take);
+        ready_q <= drop_space & ~(spare_valid_q | take);
       end
     end
   end
@@ -73,6 +75,9 @@ module eqs_ingress (
   assign buffer_busy = head_valid_q;
   assign out_valid = advance;
   assign out_desc = head_q;
+
+  // Drop words to hold for the buffer's entries and for a take at the next edge
+  assign buffer_reserve = 2'(head_valid_q) + 2'(spare_valid_q) + 2'(ready_q);
 
   // Port credits
   for (genvar p = 0; p < 8; p++) begin : g_credit
