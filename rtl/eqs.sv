@@ -82,6 +82,7 @@ module eqs #(
   logic [39:0] now;
   logic        time_valid;
   logic        tick;
+  logic        shaper_tick;
   logic [3:0]  schedule_phase;
   logic [3:0]  schedule_running;
 
@@ -93,7 +94,8 @@ module eqs #(
     .rst(rst),
     .now(now),
     .time_valid(time_valid),
-    .tick(tick)
+    .tick(tick),
+    .shaper_tick(shaper_tick)
   );
 
   // Internal register bus
@@ -388,7 +390,7 @@ module eqs #(
       .credit_return(credit_return[p]),
       .report_valid(report_valid[p]),
       .report_class(report_class[3*p +: 3]),
-      .tick(tick),
+      .shaper_tick(shaper_tick),
       .gate_open(gate_open[8*p +: 8]),
       .open_ticks(open_ticks[80*p +: 80]),
       .tx_valid(port_tx_valid[p]),

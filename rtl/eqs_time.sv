@@ -2,7 +2,8 @@
 // through two-flop synchronizers, is converted to binary in a stage of its own and
 // accepted once two successive samples differ by 0 or 1. tick is high in the last
 // cycle of each tick: now takes the new count at the edge that ends that cycle, so
-// a counter decremented on tick moves at the same edge as now.
+// a counter decremented on tick moves at the same edge as now. shaper_tick follows
+// tick while time is valid and a tick made from clk_core while it is not.
 module eqs_time (
   input  logic        clk_ptp,
   input  logic        rst_ptp_n,
@@ -11,7 +12,8 @@ module eqs_time (
   input  logic        rst,
   output logic [39:0] now,
   output logic        time_valid,
-  output logic        tick
+  output logic        tick,
+  output logic        shaper_tick
 );
 
   logic [39:0] captured_time;
@@ -103,8 +105,10 @@ module eqs_time (
   // Accepted time
   logic tracking;
   logic accept;
+  logic tick_next;
 
   assign accept = sample_valid & tracking & sample_ok;
+  assign tick_next = accept & time_valid & !same & !tick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +122,25 @@ module eqs_time (
       end
       tracking <= sample_valid;
       time_valid <= accept;
-      tick <= accept & time_valid & !same & !tick;
+      tick <= tick_next;
+    end
+  end
+
+  // Shaper tick. Without valid time we add 5/32 of a tick each cycle, since 8 ns is 6.4
+  // cycles of clk_core at 800 MHz, and tick on the carry. Every tick of time restarts the
+  // count, so a switch between the two sources gains or loses one tick at most.
+  logic [4:0] tick_phase;
+  logic [5:0] tick_phase_next;
+
+  assign tick_phase_next = {1'b0, tick_phase} + 6'd5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_phase <= '0;
+      shaper_tick <= 1'b0;
+    end else begin
+      tick_phase <= tick ? 5'd0 : tick_phase_next[4:0];
+      shaper_tick <= tick_next | (!time_valid & tick_phase_next[5]);
     end
   end
 

@@ -37,7 +37,7 @@ module eqs_port_tb;
     .credit_return(credit_return),
     .report_valid(report_valid),
     .report_class(report_class),
-    .tick(tick),
+    .shaper_tick(tick),
     .gate_open(gate_open),
     .open_ticks(open_ticks),
     .tx_valid(tx_valid),

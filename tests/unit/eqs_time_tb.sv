@@ -11,6 +11,7 @@ module eqs_time_tb;
   logic [39:0] now;
   logic        time_valid;
   logic        tick;
+  logic        shaper_tick;
 
   assign ptp_time = count ^ (count >> 1);
 
@@ -83,6 +84,49 @@ module eqs_time_tb;
     end
   end
 
+  // The shapers' tick follows tick while time was valid in the cycle before, and comes 5 times
+  // in 32 cycles otherwise. Ticks and cycles are counted from the first valid time.
+  logic previous_valid = 1'b0;
+  logic counting = 1'b0;
+  int   count_cycles = 0;
+  int   shaper_ticks = 0;
+  int   window_cycles = 0;
+  int   window_ticks = 0;
+  int   since_shaper_tick = 0;
+  int   longest_gap = 0;
+
+  always @(posedge clk) begin
+    previous_valid <= time_valid;
+    if (rst) begin
+      previous_valid <= 1'b0;
+    end else begin
+      if (previous_valid && shaper_tick !== tick) begin
+        $display("ERROR %0t shaper tick %b, tick %b", $time, shaper_tick, tick);
+        errors++;
+      end
+      if (time_valid) counting <= 1'b1;
+      if (counting) begin
+        count_cycles++;
+        if (shaper_tick) shaper_ticks++;
+        since_shaper_tick = shaper_tick ? 0 : since_shaper_tick + 1;
+        if (since_shaper_tick > longest_gap) longest_gap = since_shaper_tick;
+      end
+      window_cycles++;
+      if (shaper_tick) window_ticks++;
+    end
+  end
+
+  task automatic check_window(input string name, input int cycles);
+    window_cycles = 0;
+    window_ticks = 0;
+    repeat (cycles) @(posedge clk);
+    // A tick and a half of slack for the count's phase at the window's ends
+    if (window_ticks * 32 < window_cycles * 5 - 48 || window_ticks * 32 > window_cycles * 5 + 48) begin
+      $display("ERROR %s: %0d shaper ticks in %0d cycles", name, window_ticks, window_cycles);
+      errors++;
+    end
+  endtask
+
   task automatic access(input logic write, input logic [3:0] address, input logic [31:0] data,
                         output logic [31:0] rdata, output logic err);
     @(negedge clk);
@@ -127,7 +171,7 @@ module eqs_time_tb;
     for (int s = 0; s < 4; s++) sched_on[s] = 1'b0;
     repeat (4) @(posedge clk);
     rst = 1'b0;
-    repeat (20) @(posedge clk);
+    check_window("before time is valid", 20);
     if (time_valid) begin
       $display("ERROR time valid during clk_ptp reset");
       errors++;
@@ -174,6 +218,7 @@ module eqs_time_tb;
       $display("ERROR time still valid after clk_ptp reset");
       errors++;
     end
+    check_window("clk_ptp reset", 6400);
     count = count + 40'd5;
     repeat (40) @(posedge clk);
     rst_ptp_n = 1'b1;
@@ -181,7 +226,18 @@ module eqs_time_tb;
     repeat (12000) @(posedge clk);
     if (!running[0]) begin $display("ERROR schedule 0 did not restart"); errors++; end
 
-    $display("ticks %0d", ticks);
+    // One tick gained or lost at each switch between the two sources
+    $display("ticks %0d, shaper ticks %0d in %0d cycles, longest gap %0d", ticks, shaper_ticks,
+             count_cycles, longest_gap);
+    if (shaper_ticks * 32 < count_cycles * 5 - 3 * 32 || shaper_ticks * 32 > count_cycles * 5 + 3 * 32) begin
+      $display("ERROR shaper ticks %0d in %0d cycles", shaper_ticks, count_cycles);
+      errors++;
+    end
+    if (longest_gap > 14) begin
+      $display("ERROR %0d cycles without a shaper tick", longest_gap);
+      errors++;
+    end
+
     if (errors == 0 && ticks > 600) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
