@@ -82,6 +82,7 @@ module eqs #(
   logic [39:0] now;
   logic        time_valid;
   logic        tick;
+  logic        shaper_tick;
   logic [3:0]  schedule_phase;
   logic [3:0]  schedule_running;
 
@@ -93,7 +94,8 @@ module eqs #(
     .rst(rst),
     .now(now),
     .time_valid(time_valid),
-    .tick(tick)
+    .tick(tick),
+    .shaper_tick(shaper_tick)
   );
 
   // Internal register bus
@@ -165,6 +167,7 @@ module eqs #(
   logic        desc_ready_q;
   logic        accept_event;
   logic        ingress_busy;
+  logic [1:0]  ingress_reserve;
   logic        drop_space;
   logic [7:0]  credit_return;
   logic [7:0]  credit_return_seen;
@@ -181,6 +184,7 @@ module eqs #(
     .desc_ready(desc_ready_q),
     .accept_pulse(accept_event),
     .buffer_busy(ingress_busy),
+    .buffer_reserve(ingress_reserve),
     .drop_space(drop_space),
     .table_hold(filter_valid),
     .credit_return(credit_return_seen),
@@ -274,6 +278,7 @@ module eqs #(
     .push_word(drop_word),
     .reserve(ingress_valid),
     .release_accepted(enqueue_stage_valid & ~enqueue_stage_drop),
+    .buffer_reserve(ingress_reserve),
     .drop_space(drop_space),
     .drop_valid(drop_valid_q),
     .drop_data(drop_data),
@@ -385,7 +390,7 @@ module eqs #(
       .credit_return(credit_return[p]),
       .report_valid(report_valid[p]),
       .report_class(report_class[3*p +: 3]),
-      .tick(tick),
+      .shaper_tick(shaper_tick),
       .gate_open(gate_open[8*p +: 8]),
       .open_ticks(open_ticks[80*p +: 80]),
       .tx_valid(port_tx_valid[p]),
