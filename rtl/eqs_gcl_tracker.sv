@@ -228,12 +228,14 @@ module eqs_gcl_tracker (
   logic [9:0] incoming_reach;
   logic [9:0] reach_decremented;
   logic [9:0] reach_advanced;
+  logic       ends_current;
 
   assign far_current = (remaining > 24'd1023);
   assign opening = incoming_gates & ~gate_open & ~never_known;
   assign restart = transition & scan_done & (start | at_current | !ahead_valid | (|opening));
   assign incoming_reach = |incoming_length[23:10] ? FAR : incoming_length[9:0];
   assign reach_decremented = reach - {9'd0, tick};
+  assign ends_current = !far_current & (reach == remaining[9:0]);
   assign ahead_room = ~reach;
   assign need_ahead = running & scan_done & ahead_valid & (|searching) & !(at_current & far_current);
 
@@ -268,11 +270,16 @@ module eqs_gcl_tracker (
       at_current <= 1'b1;
       ahead_index <= short_valid ? 5'd0 : next_index;
     end else begin
-      if (transition) begin
-        at_current <= at_current | !scan_done;
-      end else if (accept_ahead & result_fits) begin
+      // An entry change without a restart can leave the pointer at the end of
+      // the new entry. We mark that in the cycle after, when remaining holds the
+      // new entry, so the compare needs only registers.
+      if (accept_ahead & result_fits) begin
         at_current <= 1'b0;
         ahead_index <= result_index;
+      end else if (transition) begin
+        at_current <= at_current | !scan_done;
+      end else if (ends_current) begin
+        at_current <= 1'b1;
       end
       if (accept_scan) begin
         ahead_index <= ahead_index + 5'd1;
@@ -308,17 +315,14 @@ module eqs_gcl_tracker (
 
   // reach is exact below 1023: the pointer only passes an entry that ends within
   // the horizon, and while it stands at the end of a current entry that reaches
-  // past the horizon it holds 1023.
+  // past the horizon it holds 1023. A restart takes priority, so the read result
+  // needs no restart term here, which keeps restart out of the adder's select.
   always_ff @(posedge clk) begin
     if (rst) begin
       reach <= '0;
-    end else if (transition) begin
-      if (restart | !scan_done) begin
-        reach <= incoming_reach;
-      end else begin
-        reach <= reach_decremented;
-      end
-    end else if (accept_ahead & result_fits) begin
+    end else if (restart | (transition & !scan_done)) begin
+      reach <= incoming_reach;
+    end else if (class_result & result_fits) begin
       reach <= reach_advanced;
     end else if (at_current & far_current) begin
       reach <= FAR;
