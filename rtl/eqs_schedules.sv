@@ -31,12 +31,16 @@ module eqs_schedules (
 
   logic [1:0] write_schedule;
   logic [1:0] write_offset;
+  logic       write_running;
   logic       write_refused;
   logic       write_accepted;
 
   assign write_schedule = reg_addr[3:2];
   assign write_offset = reg_addr[1:0];
-  assign write_refused = reg_write & (write_offset == OFFSET_CYCLE) & (reg_wdata[23:0] == 24'd0);
+
+  // Refused: T of 0, and T or base of a running schedule
+  assign write_running = (write_offset != OFFSET_CONTROL) & run[write_schedule];
+  assign write_refused = reg_write & (write_running | ((write_offset == OFFSET_CYCLE) & (reg_wdata[23:0] == 24'd0)));
   assign write_accepted = reg_valid & reg_write & !write_refused;
 
   // Registers, written only from the register bus
