@@ -1,5 +1,5 @@
 // Gate control lists of the eight ports: register decode, the shared list memory
-// with its fetch unit, and one gate tracker per port.
+// with its fetch unit, and one start search and gate tracker per port.
 module eqs_gcl (
   input  logic         clk,
   input  logic         clk_config,
@@ -34,8 +34,8 @@ module eqs_gcl (
   logic [7:0][7:0]     default_gates;
   logic [7:0]          start_request;
   logic [7:0]          start_load;
-  logic [23:0]         start_value;
-  logic                start_one;
+  logic [7:0][23:0]    start_value;
+  logic [7:0]          start_one;
   logic [7:0]          start_due;
   logic [7:0]          need_next;
   logic [7:0]          need_scan;
@@ -240,23 +240,23 @@ module eqs_gcl (
     .memory_data(memory_data)
   );
 
-  // Start search shared by the eight lists
-  eqs_gcl_search #(
-    .TIMERS(8)
-  ) u_search (
-    .clk(clk),
-    .rst(rst),
-    .request(start_request),
-    .base(list_base),
-    .period(list_cycle),
-    .now(now),
-    .tick(tick),
-    .load(start_load),
-    .load_value(start_value),
-    .load_one(start_one),
-    .load_phase(),
-    .due(start_due)
-  );
+  // Start searches, one per list
+  for (genvar p = 0; p < 8; p++) begin : g_search
+    eqs_gcl_search u_search (
+      .clk(clk),
+      .rst(rst),
+      .request(start_request[p]),
+      .base(list_base[p]),
+      .period(list_cycle[p]),
+      .now(now),
+      .tick(tick),
+      .load(start_load[p]),
+      .load_value(start_value[p]),
+      .load_one(start_one[p]),
+      .load_phase(),
+      .due(start_due[p])
+    );
+  end
 
   // Trackers
   for (genvar p = 0; p < 8; p++) begin : g_tracker
@@ -277,8 +277,8 @@ module eqs_gcl (
       .default_gates(default_gates[p]),
       .start_request(start_request[p]),
       .start_load(start_load[p]),
-      .start_value(start_value),
-      .start_one(start_one),
+      .start_value(start_value[p]),
+      .start_one(start_one[p]),
       .start_due(start_due[p]),
       .need_next(need_next[p]),
       .need_scan(need_scan[p]),

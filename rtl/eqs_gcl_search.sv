@@ -1,48 +1,35 @@
-// Start search shared by the timers of one unit. It takes one waiting timer at a
-// time and holds the first cycle start minus now as a 40-bit signed offset: the
-// base is loaded, now is subtracted, and while the offset is not positive it steps
-// by one period each cycle. The offset counts down with tick meanwhile. Once it
-// is positive and below 2^24 it is handed to the timer, with the parity of the
-// periods stepped; a start further ahead is dropped and searched again later, so
-// that it does not hold the other timers. A future base also starts its timer
-// directly: due flags the timers whose base is the next tick, so a base that
-// passes while the search serves another timer still starts on time.
-module eqs_gcl_search #(
-  parameter int TIMERS = 8
-) (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic [TIMERS-1:0]        request,
-  input  logic [TIMERS-1:0][39:0]  base,
-  input  logic [TIMERS-1:0][23:0]  period,
-  input  logic [39:0]              now,
-  input  logic                     tick,
-  output logic [TIMERS-1:0]        load,
-  output logic [23:0]              load_value,
-  output logic                     load_one,
-  output logic                     load_phase,
-  output logic [TIMERS-1:0]        due
+// Start search of one list or stream-gate schedule, so a base far in the past
+// delays only its own start. While the timer waits, the search holds the first
+// cycle start minus now as a 40-bit signed offset: the base is loaded, now is
+// subtracted, and while the offset is not positive it steps by one period each
+// cycle. The offset counts down with tick meanwhile, and once it is positive and
+// below 2^24 it goes to the timer with the parity of the periods stepped. A future
+// base also starts the timer directly through due, which flags a base that is the
+// next tick.
+module eqs_gcl_search (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        request,
+  input  logic [39:0] base,
+  input  logic [23:0] period,
+  input  logic [39:0] now,
+  input  logic        tick,
+  output logic        load,
+  output logic [23:0] load_value,
+  output logic        load_one,
+  output logic        load_phase,
+  output logic        due
 );
 
-  localparam int INDEX_BITS = $clog2(TIMERS);
+  // Sequence flags: base being added, now to subtract, stepping
+  logic adding;
+  logic loaded;
+  logic stepping;
+  logic busy;
+  logic take;
 
-  // Owner selection: a pointer walks over the timers while the search is free
-  logic                  busy;
-  logic                  adding;
-  logic                  loaded;
-  logic [INDEX_BITS-1:0] owner;
-  logic                  owner_waiting;
-  logic                  take;
-
-  // The owner is released as soon as it stops waiting: disabled, or started
-  // directly by its due flag
-  assign owner_waiting = request[owner];
-  assign take = !busy & owner_waiting;
-
-  // Base of the owner
-  logic [39:0] owner_base;
-
-  assign owner_base = base[owner];
+  assign busy = adding | loaded | stepping;
+  assign take = !busy & request;
 
   // Offset, with the upper part trailing the lower part by one cycle: carry_up
   // and carry_down still have to be added to offset_high, which keeps both
@@ -51,7 +38,6 @@ module eqs_gcl_search #(
   logic [15:0] offset_high;
   logic        carry_up;
   logic        carry_down;
-  logic [23:0] step_period;
 
   logic high_all_ones;
   logic high_zero;
@@ -81,44 +67,42 @@ module eqs_gcl_search #(
   // Search steps. The offset is cleared and the base added through the adder,
   // which keeps a load multiplexer off the adder's path. Now is subtracted in a
   // cycle without a tick, so that it does not move under the subtraction. A
-  // start time equal to now counts as past.
-  logic add_select;
-
+  // start time equal to now counts as past, and a start 2^24 or more ahead is
+  // held and counted down until the timer can take it.
   logic searching;
+  logic add_select;
   logic subtract_select;
   logic period_select;
   logic step_select;
   logic decrement_select;
   logic hand_over;
-  logic give_up;
 
-  // The adder operand depends on flops only: a subtraction for an owner that
-  // has just been disabled is harmless because the owner is released
-  assign searching = busy & !adding & !loaded & owner_waiting;
+  assign searching = stepping & request;
   assign add_select = adding & !tick;
   assign subtract_select = loaded & !tick;
   assign period_select = searching & !tick & (negative | (upper_zero & low_zero));
   assign step_select = add_select | subtract_select | period_select;
   assign decrement_select = searching & tick;
   assign hand_over = searching & !tick & !negative & upper_zero & !low_zero;
-  assign give_up = searching & !tick & !negative & !upper_zero;
 
-  for (genvar t = 0; t < TIMERS; t++) begin : g_load
-    assign load[t] = hand_over & (owner == t);
-  end
-
+  assign load = hand_over;
   assign load_value = offset_low;
   assign load_one = (offset_low == 24'd1);
 
-  // One adder serves the lower part: subtract now, count down one tick, or step
-  // by one period
+  // One adder serves the lower part: add the base, subtract now, count down one
+  // tick, or step by one period. The operand is selected by flops alone; base
+  // and period cannot change while the timer waits, because their writes are
+  // refused while the run bit is set.
   logic [23:0] operand;
   logic [23:0] sum_low;
   logic        sum_carry;
 
   // In a cycle with a tick while loaded nothing is stored, so the operand and
   // carry need not look at the tick there
-  assign operand = (loaded ? ~now[23:0] : step_period) | {24{tick}};
+  assign operand = ({24{adding}} & base[23:0])
+                 | ({24{loaded}} & ~now[23:0])
+                 | ({24{stepping}} & period)
+                 | {24{tick}};
 
   eqs_gcl_adder #(
     .WIDTH(24)
@@ -142,8 +126,8 @@ module eqs_gcl_search #(
     .carry_out()
   );
 
-  // Datapath registers need no reset: busy guards them. The clear of
-  // offset_low maps onto the synchronous reset of its flops.
+  // Datapath registers need no reset: the sequence flags guard them. The clear
+  // of offset_low maps onto the synchronous reset of its flops.
   always_ff @(posedge clk) begin
     if (take) begin
       offset_low <= '0;
@@ -154,16 +138,8 @@ module eqs_gcl_search #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      step_period <= owner_base[23:0];
-    end else if (add_select) begin
-      step_period <= period[owner];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      offset_high <= owner_base[39:24];
-    end else if (!loaded | !tick) begin
+      offset_high <= base[39:24];
+    end else if (busy & !(loaded & tick)) begin
       offset_high <= settled_high;
     end
   end
@@ -181,36 +157,32 @@ module eqs_gcl_search #(
 
   assign load_phase = step_parity;
 
-  logic release_owner;
+  // The search ends at the hand-over, or as soon as the timer stops waiting:
+  // disabled, or started directly by due
+  logic finish;
 
-  assign release_owner = busy & (!owner_waiting | hand_over | give_up);
+  assign finish = busy & (!request | hand_over);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
       adding <= 1'b0;
       loaded <= 1'b0;
-      owner <= '0;
+      stepping <= 1'b0;
       carry_up <= 1'b0;
       carry_down <= 1'b0;
     end else begin
       if (take) begin
-        busy <= 1'b1;
         adding <= 1'b1;
-      end else if (release_owner) begin
-        busy <= 1'b0;
+      end else if (finish) begin
         adding <= 1'b0;
         loaded <= 1'b0;
+        stepping <= 1'b0;
       end else if (add_select) begin
         adding <= 1'b0;
         loaded <= 1'b1;
       end else if (subtract_select) begin
         loaded <= 1'b0;
-      end
-      if (!busy & !request[owner]) begin
-        owner <= (owner == INDEX_BITS'(TIMERS - 1)) ? '0 : owner + 1'b1;
-      end else if (release_owner) begin
-        owner <= (owner == INDEX_BITS'(TIMERS - 1)) ? '0 : owner + 1'b1;
+        stepping <= 1'b1;
       end
       if (take) begin
         carry_up <= 1'b0;
@@ -222,24 +194,22 @@ module eqs_gcl_search #(
     end
   end
 
-  // Due flags: base = now + 1. A flag registered one cycle earlier is still
+  // Due flag: base = now + 1. A flag registered one cycle earlier is still
   // right in a tick cycle, because now moves only at the edge after a tick and
   // ticks never come in successive cycles.
-  logic [TIMERS-1:0] base_next;
+  logic base_next;
 
-  for (genvar t = 0; t < TIMERS; t++) begin : g_due
-    eqs_successor #(
-      .WIDTH(40)
-    ) u_due (
-      .value(base[t]),
-      .previous(now),
-      .successor(base_next[t])
-    );
-  end
+  eqs_successor #(
+    .WIDTH(40)
+  ) u_due (
+    .value(base),
+    .previous(now),
+    .successor(base_next)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      due <= '0;
+      due <= 1'b0;
     end else begin
       due <= base_next;
     end

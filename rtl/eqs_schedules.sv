@@ -100,38 +100,35 @@ module eqs_schedules (
     end
   end
 
-  // Start search shared by the four schedules
-  logic [3:0]  enable;
-  logic [3:0]  waiting;
-  logic [3:0]  start_load;
-  logic [23:0] start_value;
-  logic        start_one;
-  logic        start_phase;
-  logic [3:0]  start_due;
+  // Search, timer and phase per schedule
+  logic [3:0] enable;
 
   assign enable = run & {4{time_valid}};
 
-  eqs_gcl_search #(
-    .TIMERS(4)
-  ) u_search (
-    .clk(clk),
-    .rst(rst),
-    .request(waiting),
-    .base(base),
-    .period(cycle),
-    .now(now),
-    .tick(tick),
-    .load(start_load),
-    .load_value(start_value),
-    .load_one(start_one),
-    .load_phase(start_phase),
-    .due(start_due)
-  );
-
-  // Phase per schedule
   for (genvar s = 0; s < 4; s++) begin : g_schedule
-    logic expire;
-    logic phase_flag;
+    logic        waiting;
+    logic        start_load;
+    logic [23:0] start_value;
+    logic        start_one;
+    logic        start_phase;
+    logic        start_due;
+    logic        expire;
+    logic        phase_flag;
+
+    eqs_gcl_search u_search (
+      .clk(clk),
+      .rst(rst),
+      .request(waiting),
+      .base(base[s]),
+      .period(cycle[s]),
+      .now(now),
+      .tick(tick),
+      .load(start_load),
+      .load_value(start_value),
+      .load_one(start_one),
+      .load_phase(start_phase),
+      .due(start_due)
+    );
 
     eqs_gcl_timer u_timer (
       .clk(clk),
@@ -139,12 +136,12 @@ module eqs_schedules (
       .enable(enable[s]),
       .tick(tick),
       .ready(1'b1),
-      .due(start_due[s]),
-      .load(start_load[s]),
+      .due(start_due),
+      .load(start_load),
       .load_value(start_value),
       .load_one(start_one),
       .reload(cycle[s]),
-      .waiting(waiting[s]),
+      .waiting(waiting),
       .running(running[s]),
       .start(),
       .expire(expire),
@@ -159,9 +156,9 @@ module eqs_schedules (
         phase_flag <= 1'b0;
       end else if (!enable[s]) begin
         phase_flag <= 1'b0;
-      end else if (start_load[s]) begin
+      end else if (start_load) begin
         phase_flag <= start_phase;
-      end else if (waiting[s]) begin
+      end else if (waiting) begin
         phase_flag <= 1'b0;
       end else if (expire) begin
         phase_flag <= !phase_flag;

@@ -112,6 +112,7 @@ module eqs_gcl_tb;
   logic [7:0]  model_default [8];
   logic        model_running [8];
   longint      model_start [8];
+  longint      model_base [8];
 
   function automatic logic [7:0] gates_at(int p, longint t);
     longint position;
@@ -142,6 +143,7 @@ module eqs_gcl_tb;
     write_ok(16'h0104 + 16'(32 * p), {24'd0, base[39:32]});
     write_ok(16'h0105 + 16'(32 * p), {24'd0, defaults});
     model_default[p] = defaults;
+    model_base[p] = base;
     settle = 3;
     for (int e = 0; e < length; e++) begin
       write_ok(16'h2000 + 16'(32 * p + e), {model_gates[p][e], 24'(model_interval[p][e])});
@@ -159,8 +161,22 @@ module eqs_gcl_tb;
 
   int settle = 0;
   logic [7:0] restarting = '0;
+  longint restart_deadline [8];
 
-  // After time returns, a list must restart at one of its cycle starts
+  // Ticks from now within which a list must start: up to its base when that
+  // lies ahead, else one cycle plus a tick for every four cycles its search
+  // steps over, plus margin
+  function automatic longint search_ticks(int p);
+    longint behind;
+    behind = longint'(now) - model_base[p];
+    if (behind < 0) begin
+      return 10 - behind;
+    end
+    return model_cycle[p] + behind / model_cycle[p] / 4 + 10;
+  endfunction
+
+  // After time returns, a list must restart at one of its cycle starts, and
+  // its own search alone sets the time it takes
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (restarting[p] && dut.list_started[p]) begin
@@ -168,6 +184,10 @@ module eqs_gcl_tb;
           $display("ERROR port %0d restarted at %0d, off its cycle", p, now);
           errors++;
         end
+        restarting[p] <= 1'b0;
+      end else if (restarting[p] && now > restart_deadline[p]) begin
+        $display("ERROR port %0d not restarted by %0d", p, restart_deadline[p]);
+        errors++;
         restarting[p] <= 1'b0;
       end
     end
@@ -223,14 +243,11 @@ module eqs_gcl_tb;
   end
 
   // Watch for the started bit to learn the start tick of a past base
-  task automatic wait_started(int p);
-    int guard;
-    guard = 0;
+  task automatic wait_started(int p, longint deadline);
     while (!dut.list_started[p]) begin
       @(posedge clk);
-      guard++;
-      if (guard > 100000) begin
-        $display("ERROR port %0d never started", p);
+      if (now > deadline) begin
+        $display("ERROR port %0d not started by %0d", p, deadline);
         errors++;
         return;
       end
@@ -269,6 +286,14 @@ module eqs_gcl_tb;
     model_start[3] = now + 40'h200_0000;
     write_ok(16'h0160, 32'd1);
     model_running[3] = 1'b1;
+
+    // Port 4: base about 2^39 ticks back with a cycle of 4, so its search takes
+    // minutes and the list never starts here. The other searches must not wait
+    // for it.
+    model_interval[4][0] = 4;
+    model_gates[4][0] = 8'hF0;
+    program_list(4, 1, 4, now + 40'h80_0000_1000, 8'h5A);
+    write_ok(16'h0180, 32'd1);
 
     // Port 0: ten entries of 100 ticks; class 1 open in entries 0 and 2, class 2 in
     // 0 to 7, class 7 in all of them, class 0 in entry 5 only
@@ -324,11 +349,32 @@ module eqs_gcl_tb;
     model_gates[2][2] = 8'h02;
     program_list(2, 3, 23, 40'd17, 8'h00);
     write_ok(16'h0140, 32'd1);
-    wait_started(2);
+    wait_started(2, now + search_ticks(2));
     model_start[2] = 17 + ((now - 17) / 23) * 23;
     settle = 3;
     model_running[2] = 1'b1;
     read_expect(16'h0140, 32'd3);
+
+    // Port 5: base 50 ticks back, so the first cycle starts within one cycle time
+    model_interval[5][0] = 60;
+    model_gates[5][0] = 8'h33;
+    model_interval[5][1] = 60;
+    model_gates[5][1] = 8'hCC;
+    program_list(5, 2, 120, now - 50, 8'h81);
+    begin
+      logic [31:0] low;
+      logic e;
+      access(1'b0, 16'h01A3, '0, low, e);
+      model_start[5] = {8'd0, low};
+    end
+    write_ok(16'h01A0, 32'd1);
+    wait_started(5, now + 120);
+    if ((now - model_start[5]) % 120 != 0) begin
+      $display("ERROR port 5 started at %0d, off its cycle", now);
+      errors++;
+    end
+    settle = 3;
+    model_running[5] = 1'b1;
 
     repeat (3000 * 7) @(posedge clk);
 
@@ -347,11 +393,18 @@ module eqs_gcl_tb;
     time_valid = 1'b1;
     for (int p = 0; p < 8; p++) begin
       restarting[p] = model_running[p];
+      if (model_running[p]) begin
+        restart_deadline[p] = now + search_ticks(p);
+      end
     end
     repeat (2000 * 7) @(posedge clk);
 
     if (dut.list_started[3]) begin
       $display("ERROR port 3 started early");
+      errors++;
+    end
+    if (dut.list_started[4]) begin
+      $display("ERROR port 4 started");
       errors++;
     end
     $display("bound checks %0d, exact checks %0d", bound_checks, exact_checks);
