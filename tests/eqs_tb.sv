@@ -2484,7 +2484,7 @@ module eqs_tb;
   // Lists started from bases far in the past, on every port, with long cycles: the first class 1 frame goes
   // exactly at the first whole cycle, the class 2 frame half a cycle later
   task automatic list_start_sweep();
-    logic [23:0] cycles [8] = '{24'hFFFFFE, 24'h800002, 24'h5A5A5A, 24'h123456, 24'd100004, 24'd4098, 24'd1000,
+    logic [23:0] cycles [8] = '{24'hFFFFFE, 24'h800002, 24'h5A5A5A, 24'h123456, 24'd100004, 24'd4098, 24'd3000,
                                 24'hABCDE};
     int          counts [8] = '{3001, 2, 1500, 5, 2999, 1001, 2048, 777};
     int          early [8];
@@ -2497,7 +2497,7 @@ module eqs_tb;
       reg_write(port_reg(p, R_LIST_CYCLE), 32'(cycles[p]));
       reg_write(port_reg(p, R_DEFAULT_GATES), 32'h00);
     end
-    // ports reach their starts one after the other, so the start leaves room for all 11,333 steps
+    // each port searches on its own, and the start lies within one cycle of every run bit and after all its steps
     start = ptp_count + 40'd2600;
     for (int p = 0; p < 8; p++) begin
       set_base(port_reg(p, R_LIST_BASE_LOW), start - 40'(longint'(counts[p] + 1) * longint'(cycles[p])));
