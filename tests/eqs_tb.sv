@@ -2966,8 +2966,7 @@ module eqs_tb;
       reg_write(port_reg(p, R_LIST_CYCLE), 32'(cycles[p]));
       reg_write(port_reg(p, R_DEFAULT_GATES), 32'h00);
     end
-    // Every cycle is longer than the 2,600 ticks to the start, so the start is the one whole cycle that a
-    // list can reach, whether the lists search together or in turn (11,333 steps in all)
+    // each port searches on its own, and the start lies within one cycle of every run bit and after all its steps
     start = ptp_count + 40'd2600;
     for (int p = 0; p < 8; p++) begin
       set_base(port_reg(p, R_LIST_BASE_LOW), start - 40'(longint'(counts[p] + 1) * longint'(cycles[p])));
