@@ -1,7 +1,8 @@
 // Head cache of one class: the two oldest entries of the class in flops.
 // An entry comes either straight from the port input register, when the class holds
-// nothing else, or from a ring refill. The head's guard bit is kept in a register and
-// recomputed every cycle; on a pop it is taken from the next entry's fresh result.
+// nothing else, or from a ring refill, each with its guard bit. The head's guard bit is kept
+// in a register and recomputed every cycle; on a pop it is taken from the next entry's fresh
+// result.
 module eqs_port_head (
   input  logic                           clk,
   input  logic                           rst,
@@ -11,6 +12,7 @@ module eqs_port_head (
   input  logic [eqs_pkg::ENTRY_BITS-1:0] input_entry,
   input  logic                           refill,
   input  logic [eqs_pkg::ENTRY_BITS-1:0] refill_entry,
+  input  logic                           refill_pass,
   input  logic                           pop,
   output logic                           head_valid,
   output logic                           next_valid,
@@ -32,9 +34,7 @@ module eqs_port_head (
   assign incoming_entry = direct ? input_entry : refill_entry;
   assign incoming_valid = direct | refill;
 
-  // A refilled entry comes straight from the SRAM, so its guard bit starts clear
-  // and is computed in the following cycle.
-  assign incoming_pass = direct & direct_pass;
+  assign incoming_pass = (direct & direct_pass) | (refill & refill_pass);
 
   // Guard of the cached entries
   assign head_now_pass = threshold >= head_entry[ENTRY_TICKS_LSB +: TICKS_BITS];

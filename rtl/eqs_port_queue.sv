@@ -1,9 +1,10 @@
 // Queue store of one port: input register, landing buffer, eight rings in the queue SRAM
 // and the head caches. An entry goes straight to its class's head cache when the class
-// holds nothing else; otherwise it waits in the six-entry landing buffer until a free SRAM
-// cycle writes it into the class's ring. Refill reads take the SRAM first. A refill is also
-// read ahead for the class on offer, so that its next entry is cached before the link takes
-// the head; a refill that finds the cache still full is dropped and read again later.
+// holds nothing else; otherwise a free SRAM cycle writes it into the class's ring, from the
+// input register when the six-entry landing buffer is empty and from that buffer in order
+// otherwise. Refill reads take the SRAM first. A refill is also read ahead for the class on
+// offer, so that its next entry is cached before the link takes the head; a refill that
+// finds the cache still full is dropped and read again later.
 module eqs_port_queue (
   input  logic                                clk,
   input  logic                                rst,
@@ -61,6 +62,10 @@ module eqs_port_queue (
   logic [7:0]                                 landing_head_onehot;
   logic                                       landing_push;
   logic                                       landing_write;
+  logic                                       landing_empty;
+  logic [7:0]                                 write_onehot;
+  logic [ENTRY_BITS-1:0]                      write_entry;
+  logic [7:0]                                 head_room;
 
   logic [7:0]      next_valid;
   logic [7:0]      accept;
@@ -68,6 +73,8 @@ module eqs_port_queue (
   logic [7:0]      refill_grant;
   logic            refill_issue;
   logic [7:0]      refill_pending;
+  logic [9:0]      refill_threshold;
+  logic            refill_pass;
   logic [7:0][7:0] refill_address_by_class;
   logic [7:0]      refill_address;
   logic [7:0][7:0] write_address_by_class;
@@ -125,8 +132,12 @@ module eqs_port_queue (
   assign input_pass = {1'b0, input_room} >= input_need;
 
   // Straight to the head cache when the class holds nothing that must go first
+  for (genvar c = 0; c < 8; c++) begin : g_head_room
+    assign head_room[c] = !(head_valid[c] & next_valid[c]);
+  end
+
   assign direct = input_valid
-                & !(head_valid[input_class] & next_valid[input_class])
+                & head_room[input_class]
                 & ring_empty[input_class]
                 & (landing_class_count[input_class] == 3'd0);
 
@@ -168,6 +179,16 @@ module eqs_port_queue (
     end
   end
 
+  // Guard bit of a refilled entry, loaded with it so that it is eligible at once
+  always_comb begin
+    refill_threshold = '0;
+    for (int c = 0; c < 8; c++) begin
+      refill_threshold = refill_threshold | (threshold[c] & {10{refill_pending[c]}});
+    end
+  end
+
+  assign refill_pass = refill_threshold >= ram_read_data[ENTRY_TICKS_LSB +: TICKS_BITS];
+
   // Landing buffer. The class of its oldest entry is kept in a register of its own, so
   // that the ring-full test and the write address do not wait on the entry multiplexer.
   assign landing_head = landing_entry[landing_first];
@@ -182,7 +203,16 @@ module eqs_port_queue (
     assign landing_second_onehot[c] = landing_second == 3'(c);
   end
 
-  assign landing_write = !refill_issue & (|(landing_head_onehot & ~ring_full));
+  // Ring write. While the landing buffer is empty we write the entry straight from the input
+  // register, pushed and taken out at the same edge, so that its refill can reach the head
+  // cache by the time its class may commit again. An entry that goes to its head cache
+  // instead is found from its class, which keeps the direct decision off the SRAM pins.
+  assign landing_empty = landing_count == 3'd0;
+  assign write_onehot = landing_empty ? input_class_onehot & {8{input_valid}} & ~(head_room & ring_empty)
+                                      : landing_head_onehot;
+  assign write_entry = landing_empty ? input_entry : landing_head;
+
+  assign landing_write = !refill_issue & (|(write_onehot & ~ring_full));
 
   always_comb begin
     landing_head_next = landing_head_onehot;
@@ -190,10 +220,10 @@ module eqs_port_queue (
       landing_head_next = '0;
       if (landing_count > 3'd1) begin
         landing_head_next = landing_second_onehot;
-      end else if (landing_push) begin
+      end else if (landing_count == 3'd1 && landing_push) begin
         landing_head_next = input_class_onehot;
       end
-    end else if (landing_count == 3'd0 && landing_push) begin
+    end else if (landing_empty && landing_push) begin
       landing_head_next = input_class_onehot;
     end
   end
@@ -229,7 +259,7 @@ module eqs_port_queue (
       end else begin
         landing_class_count[c] <= landing_class_count[c]
                                 + 3'(landing_push & input_class_onehot[c])
-                                - 3'(landing_write & landing_head_onehot[c]);
+                                - 3'(landing_write & write_onehot[c]);
       end
     end
   end
@@ -238,7 +268,7 @@ module eqs_port_queue (
   assign ram_enable = refill_issue | landing_write;
   assign ram_write = landing_write;
   for (genvar c = 0; c < 8; c++) begin : g_write_address
-    assign write_address_by_class[c] = {3'(c), write_pointer[c][4:0]} & {8{landing_head_onehot[c]}};
+    assign write_address_by_class[c] = {3'(c), write_pointer[c][4:0]} & {8{write_onehot[c]}};
   end
 
   always_comb begin
@@ -249,7 +279,7 @@ module eqs_port_queue (
   end
 
   assign ram_address = refill_issue ? refill_address : write_address;
-  assign ram_write_data = {{(64 - ENTRY_BITS){1'b0}}, landing_head};
+  assign ram_write_data = {{(64 - ENTRY_BITS){1'b0}}, write_entry};
 
   // Ring pointers; a read pointer moves only when its refill is taken into the cache
   for (genvar c = 0; c < 8; c++) begin : g_pointer
@@ -258,7 +288,7 @@ module eqs_port_queue (
         write_pointer[c] <= '0;
         read_pointer[c] <= '0;
       end else begin
-        if (landing_write & landing_head_onehot[c]) begin
+        if (landing_write & write_onehot[c]) begin
           write_pointer[c] <= write_pointer[c] + 6'd1;
         end
         if (refill_pending[c] & accept[c]) begin
@@ -279,6 +309,7 @@ module eqs_port_queue (
       .input_entry(input_entry),
       .refill(refill_pending[c]),
       .refill_entry(ram_read_data[ENTRY_BITS-1:0]),
+      .refill_pass(refill_pass),
       .pop(pop[c]),
       .head_valid(head_valid[c]),
       .next_valid(next_valid[c]),

@@ -76,6 +76,8 @@ module eqs_port_tb;
   logic [2:0]  pending_class;
   int          seed = 1;
   int          held_cycles = 0;
+  int          commit_log_cycle [$];
+  int          commit_log_class [$];
 
   function automatic logic [9:0] frame_ticks(input int length);
     return 10'((length + 20 + 24) / 25);
@@ -128,6 +130,8 @@ module eqs_port_tb;
           word = {tx_data, low_word};
           class_id = int'(word[36:34]);
           second = 1'b0;
+          commit_log_cycle.push_back(commit_cycle);
+          commit_log_class.push_back(class_id);
           if (pending_class != 3'(class_id)) begin
             fail("issue report class");
           end
@@ -310,6 +314,82 @@ module eqs_port_tb;
     drain();
   endtask
 
+  // A burst for one class, taken on successive edges, commits one descriptor every two
+  // cycles, and a lower class with a backlog gets no slot in between. The third descriptor
+  // reaches its head cache through the ring, so its refill must land with its guard bit at
+  // the edge that commits the second.
+  task automatic test_back_to_back();
+    tx_ready = 1'b1;
+    for (int count = 3; count <= 6; count++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        int first;
+        int burst [$];
+        if (phase != 0) begin
+          tx_ready = 1'b0;
+          for (int i = 0; i < 30; i++) begin
+            push(1, 64);
+          end
+        end
+        while (credits != 6) begin
+          step();
+        end
+        tx_ready = 1'b1;
+        step(phase);
+        first = commit_log_cycle.size();
+        for (int i = 0; i < count; i++) begin
+          push(6, 100);
+        end
+        drain();
+        for (int i = first; i < commit_log_cycle.size(); i++) begin
+          if (commit_log_class[i] == 6) begin
+            burst.push_back(i);
+          end
+        end
+        if (burst.size() != count) begin
+          fail($sformatf("back to back: %0d of %0d committed", burst.size(), count));
+          continue;
+        end
+        for (int i = 1; i < count; i++) begin
+          if (commit_log_cycle[burst[i]] - commit_log_cycle[burst[i - 1]] != 2) begin
+            fail($sformatf("back to back, %0d descriptors, phase %0d: descriptor %0d committed %0d cycles after the one ahead",
+                           count, phase, i, commit_log_cycle[burst[i]] - commit_log_cycle[burst[i - 1]]));
+          end
+        end
+        for (int i = burst[0]; i < burst[count - 1]; i++) begin
+          if (commit_log_class[i] != 6) begin
+            fail($sformatf("back to back, %0d descriptors, phase %0d: class %0d committed inside the burst",
+                           count, phase, commit_log_class[i]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // The guard bit that a refill brings with it: a third descriptor that does not fit stays
+  // behind two that do, and one that fits exactly follows them two cycles apart
+  task automatic test_refill_guard();
+    int need;
+    int first;
+    need = 10 + int'(frame_ticks(1500)) + 2;
+    tx_ready = 1'b1;
+    for (int fits = 0; fits < 2; fits++) begin
+      open_ticks[10*4 +: 10] = 10'(need - 1 + fits);
+      step(4);
+      first = commit_log_cycle.size();
+      push(4, 64);
+      push(4, 64);
+      push(4, 1500);
+      step(30);
+      if (commit_log_cycle.size() != first + 2 + fits) begin
+        fail($sformatf("refill guard: %0d of 3 committed with open_ticks %0d", commit_log_cycle.size() - first, need - 1 + fits));
+      end else if (fits == 1 && commit_log_cycle[first + 2] - commit_log_cycle[first + 1] != 2) begin
+        fail("refill guard: a frame that fits waited");
+      end
+      open_ticks[10*4 +: 10] = 10'd1023;
+      drain();
+    end
+  endtask
+
   // Guard: a frame needs open_ticks >= latency + frame_ticks + 2
   task automatic test_guard();
     int need;
@@ -466,7 +546,9 @@ module eqs_port_tb;
     test_registers();
     test_latency();
     test_throughput();
+    test_back_to_back();
     test_guard();
+    test_refill_guard();
     test_shaper();
     test_random(20000);
     test_registers();
