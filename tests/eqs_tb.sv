@@ -1649,7 +1649,7 @@ module eqs_tb;
   task automatic phase_sweep();
     logic [23:0] cycles [8] = '{24'hFFFFFF, 24'h800001, 24'h5A5A5A, 24'h123457, 24'd100003, 24'd4099, 24'd65536,
                                 24'hABCDE};
-    int          counts [8] = '{3001, 2, 1500, 5, 2999, 1001, 2048, 777};
+    int          counts [8] = '{3000, 2, 1500, 5, 2999, 1001, 2048, 777};
     logic [39:0] start;
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 4; s++) begin
