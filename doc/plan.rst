@@ -637,68 +637,72 @@ Budgets and margins
 Size
 ~~~~
 
-The plan is 128,000 standard cells at synthesis, SRAMs not counted, and the
-specification's ceiling is twice that, 256,000. Before any synthesis we had
-estimated 52,000 cells, about 6,500 a port and 5,500 in the shared region
-around some 20,000 flops. The first synthesis bore out the flops but not the
-logic around them, which came to about five cells a flop rather than one or
-two. The frozen RTL with ``SHAPED_CLASSES`` at 2 synthesizes to 21,385 flops
-and 128,133 cells, or 111,767 without the 16,366 buffers that ABC adds and the
-floorplan stage removes. The plan is therefore 128,000 cells (112,000 without
-those buffers), and each further pair of shapers adds about 9,700 (the size
+The specification estimates the block at about 52,000 placed cells plus the
+ten SRAMs, and sign-off's size check allows 1.5 times that, 78,000 cells at
+synthesis. The RTL misses this by far. With ``SHAPED_CLASSES`` at 2, the
+lowest value accepted, it synthesizes to 21,851 flops and 138,311 cells, or
+118,874 without the 19,437 buffers that ABC adds and the floorplan stage
+removes: 2.7 times the estimate, and 1.8 times the check's bound. The miss
+stands in ``signoff/pending``.
+
+Our estimate before any synthesis was 6,500 cells a port and 5,500 in the
+shared region around some 20,000 flops. The synthesis bore out the flops but
+not the logic around them, which comes to about five cells a flop rather than
+one or two. Each further pair of shapers adds about 9,700 cells (the size
 record in runs/).
 
-The table gives each unit's share of that netlist. It is the output of
-``scripts/unit_cells.py`` on the synthesized netlist of the frozen RTL (the
-synthesis of run full-4, which full-5 reused). Flops, clock gates and SRAMs
-keep their RTL names, and every gate that synthesis named anew is given the
-unit of the flops, SRAMs and ports that it drives, by the same walk back from
-them that the floorplan stage uses to assign regions. A gate that feeds
-several units of one region is counted in that region's row of logic between
-units, and one that feeds several regions in the shared region's row, where
-the floorplan stage puts it too. Without buffers, the region totals are the
-floorplan stage's own (8,249 to 8,387 cells a port and 45,315 shared).
+The table gives each unit's share of the netlist. It is the output of
+``scripts/unit_cells.py`` on the synthesized netlist of the current RTL (run
+rel-7 in runs/). Flops, clock gates and SRAMs keep their RTL names, and every
+gate that synthesis named anew is given the unit of the flops, SRAMs and ports
+that it drives, by the same walk back from them that the floorplan stage uses
+to assign regions. A gate that feeds several units of one region is counted in
+that region's row of logic between units, and one that feeds several regions
+in the shared region's row, where the floorplan stage puts it too. Without
+buffers, the region totals are the floorplan stage's own (8,475 to 8,584 cells
+a port and 50,577 shared).
 
 =============================================  ======  =======  ============  ========
 Unit                                           Flops   Cells    No buffers    Per flop
 =============================================  ======  =======  ============  ========
-queues and head caches, eight ports            13,224  52,021   48,574        3.9
-shapers, two a port                            832     9,719    8,860         11.7
-output stages                                  648     6,467    5,676         10.0
-port registers and counters                    592     2,445    2,325         4.1
-port control and regional gates                8       91       91            11.4
-logic between units of one port                        1,602    926
-**eight ports**                                15,304  72,345   66,452        4.7
-gate list trackers, eight                      2,608   19,453   17,436        7.5
-gate list fetch and search                     356     4,814    4,512         13.5
-enqueue stage (MAX_FRAME, occupancy counts)    1,571   11,580   10,753        7.4
-stream-gate schedules                          454     3,786    3,274         8.3
-register decode and counters                   275     3,353    3,073         12.2
-time capture, synchronizers and conversion     212     819      766           3.9
-stream filter                                  177     803      760           4.5
-drop link                                      160     523      494           3.3
-ingress                                        156     471      458           3.0
+queues and head caches, eight ports            13,224  53,212   50,059        4.0
+shapers, two a port                            832     9,927    9,148         11.9
+output stages                                  648     6,406    5,637         9.9
+port registers and counters                    592     2,565    2,464         4.3
+port control and regional gates                8       83       83            10.4
+logic between units of one port                        1,655    906
+**eight ports**                                15,304  73,848   68,297        4.8
+gate list trackers, eight                      2,608   19,345   17,362        7.4
+gate list fetch and search                     644     7,938    7,484         12.3
+enqueue stage (MAX_FRAME, occupancy counts)    1,571   11,477   10,713        7.3
+stream-gate schedules                          566     5,198    4,543         9.2
+register decode and counters                   275     3,392    3,147         12.3
+time capture, synchronizers and conversion     218     839      787           3.8
+stream filter                                  177     772      734           4.4
+drop link                                      220     670      629           3.0
+ingress                                        156     469      455           3.0
 register-port front end                        91      265      220           2.9
 region control, reset synchronizers, gate      21      69       69            3.3
-logic between shared units, port ties                  1,694    989
-logic between regions                                  1,864    537
-logic that drives no flop, SRAM or port                6,294    1,974
-**shared region**                              6,081   55,788   45,315        9.2
-**block**                                      21,385  128,133  111,767       6.0
+logic between shared units, port ties                  2,116    1,054
+logic between regions                                  1,854    521
+logic that drives no flop, SRAM or port                10,059   2,859
+**shared region**                              6,547   64,463   50,577        9.8
+**block**                                      21,851  138,311  118,874       6.3
 =============================================  ======  =======  ============  ========
 
-Each port has 1,913 flops and 8,977 to 9,117 cells. Its queues are mostly
+Each port has 1,913 flops and 9,147 to 9,274 cells. Its queues are mostly
 flops (head caches and landing buffers, whose enable multiplexers the
-inferred clock gates replace), so a port comes to 4.7 cells a flop. The logic
+inferred clock gates replace), so a port comes to 4.8 cells a flop. The logic
 sits in the shapers' 24-bit credit arithmetic, in the output stages, whose
 registers the eight-way pick feeds, and above all in the shared region. There
 the eight list trackers, with their bound decrements and read-ahead
-comparisons, and the enqueue stage, with its per-class compares and counts,
-hold more than half of the cells. The row of logic that drives nothing comes from prefix trees whose
-nodes the RTL marks ``keep`` (the list adders and decrements, and the Gray
-conversion of the time unit), so that synthesis keeps their structure. Their
-unused nodes stay as well. The floorplan stage removes the buffers among them,
-and the 1,974 other cells remain in the layout.
+comparisons, the enqueue stage, with its per-class compares and counts, and
+the twelve start searches, one for each list and schedule, hold more than half
+of the cells. The row of logic that drives nothing comes from prefix trees
+whose nodes the RTL marks ``keep`` (the list adders and decrements, and the
+Gray conversion of the time unit), so that synthesis keeps their structure.
+Their unused nodes stay as well. The floorplan stage removes the buffers among
+them, and the 2,859 other cells remain in the layout.
 
 Timing
 ~~~~~~

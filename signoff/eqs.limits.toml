@@ -1,7 +1,7 @@
 # Moldingplane-EQS egress queue scheduler: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 256000                  # ceiling: twice the planned 128,000 (the first estimate of 52,000, corrected at the first synthesis)
+cells = 52000                   # planned: the requirements give about 52,000 placed cells; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                 # per rail, at SS
