@@ -521,8 +521,15 @@ follow the netlist, so the floorplan check holds the start to the
 specification's 54%: the settings' utilization must be 54%, and the placed
 utilization over the L within 1.5 points of it either way (52.5% to 55.5%).
 The band takes the CI placement, which skips repair and reads about a point
-lower than the flow's, and a few hundred square microns of RTL change. A
-netlist that leaves it needs new tile areas.
+lower than the flow's, and a few hundred square microns of RTL change.
+
+The mended RTL leaves the band. Placed in this outline (run rel-7a), it reads
+56.4% over the L (24,467 of 43,374 um2), 52.8 to 54.5% in the port tiles and
+62.3% in the shared region, whose twelve start searches and larger drop queue
+added about 1,000 um2. The outline is the limits' die area goal, so the tiles
+cannot grow, and the start stands in ``signoff/pending`` as a miss. The check
+reports a start that lies within a point of the figure listed there as that
+listed miss, and fails on any other.
 
 Without a fence the placer drew a thousand of a port's registers out of its
 tile towards the shared region, and the port's tree had to reach them. The

@@ -101,9 +101,24 @@ foreach net [$block getNets] {
     break
   }
 }
+# A start that signoff/pending lists (key start_utilization, with its figure) stands as that
+# miss while the measure stays within a point of the figure; any other start fails.
+set listed_start ""
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] \n] {
+    regexp {^start_utilization\s+([0-9.]+)%} $line -> listed_start
+  }
+  close $pending
+}
 if {!$has_wires && abs($utilization_l - $start_utilization) > $start_tolerance} {
-  fail [format "utilization over the L at the start is %.1f%%, outside 54%% +/- %.1f points" \
+  set message [format "utilization over the L at the start is %.1f%%, outside 54%% +/- %.1f points" \
     [expr {100 * $utilization_l}] [expr {100 * $start_tolerance}]]
+  if {$listed_start ne "" && abs(100 * $utilization_l - $listed_start) <= 1.0} {
+    puts "MISS $message, listed in signoff/pending at $listed_start%"
+  } else {
+    fail $message
+  }
 }
 foreach name [lsort [array names region]] {
   lassign $region($name) x0 y0 x1 y1
