@@ -150,8 +150,11 @@ transmit link of its port, or it leaves on the drop return link. Its class
 
 The block takes one descriptor every cycle as long as no port receives more
 than one every two cycles for longer than its six credits cover, and the drop
-link is not held. A stream table access from the register port holds the
-descriptor input for one cycle.
+link is not held. A port's credit comes back at most 17 cycles after the edge
+that took its descriptor: 7 cycles when the port had a free credit and its
+landing buffer was empty, and 4 for a descriptor dropped with reason 3 or 4. A
+stream table access from the register port holds the descriptor input for one
+cycle.
 
 Latency
 ~~~~~~~
@@ -160,15 +163,23 @@ Counted from the edge that takes a descriptor (edge 0), its first beat is
 offered after edge 7 and taken at edge 8 when its class is empty, its gate
 open, its guard passes, no other class of the port is waiting and the link is
 ready. The limit is 10 edges, whether or not the port's region was stopped.
+While its gate is open and no shaper of its class has a negative credit, a
+descriptor of a class that is not empty is eligible, at the latest, 17 edges
+after its take or at the edge that commits the descriptor ahead of it,
+whichever is later.
 
 Drop return link
 ----------------
 
 A drop word is offered with ``drop_valid`` and taken at an edge at which
 ``drop_valid`` and ``drop_ready`` are high. Drop words leave in the order in
-which their descriptors were taken, one per cycle at most. While ``drop_ready``
-is low and a drop is due, the descriptor input stalls; a held transmit link
-never stops the drop link, and a held drop link never stops a transmit link.
+which their descriptors were taken, one per cycle at most. The descriptor
+input stalls while seven descriptors could need the drop link: drop words not
+yet taken, and descriptors taken but not yet past the enqueue stage.
+``desc_ready`` falls before a descriptor is taken, so a descriptor already
+taken reaches its transmit link or its queue with the latency above. A held
+transmit link never stops the drop link, and a held drop link never stops a
+transmit link.
 ``drop_valid`` and ``drop_data`` hold until the word is taken.
 
 Transmit links
@@ -223,10 +234,18 @@ t + ``EGRESS_LATENCY``:
 
 where close is the tick at which the class's gate next closes. The extra tick
 covers the time between selection and commitment. A class whose gate is open
-in every entry of a running list never closes. The block may pass the guard
-later than this rule allows, while its read-ahead through the list has not yet
-found the close, but never earlier. Frames up to 16,383 bytes pass once the
-read-ahead has found the close.
+in every one of the ``LIST_LENGTH`` entries of a running list never closes.
+One that is closed only in entries that ``LIST_CYCLE`` cuts off may be guarded
+as if its gate closed at the end of the cycle.
+
+The block may pass the guard later than this rule allows, while its read-ahead
+through the list has not yet found the close, but never earlier. With entries
+of 32 ticks or more, the guard uses the real close from 300 ticks after the end
+of the entry in which the class opened or the list started. For a list that
+starts less than 64 ticks after its run bit is set, that count begins at the
+end of the first entry that ends 64 ticks or more after the run bit. With
+shorter entries the delay grows with the length of the class's open run.
+Frames up to 16,383 bytes pass once the read-ahead has found the close.
 
 Shapers
 ~~~~~~~
@@ -236,16 +255,18 @@ class named in ``SHAPER_CONTROL[s]`` while it is enabled, and every enabled
 shaper of a class must have a credit that is not negative for the class to be
 eligible. A class without an enabled shaper always has credit.
 
-Credit is a signed number of bytes with eight fraction bits. When a
-descriptor of the class is committed, L + 20 bytes are subtracted, the same
-20 bytes of preamble and gap that the guard counts, so a shaper with an idle
-slope of S bytes per tick holds its class to S / 25 of the line. In every tick
-in which the class's gate is open and the class holds a descriptor or the
-credit is negative, the idle slope is added. While the gate is closed the
-credit is frozen. A positive credit with an empty class is set to zero in the
-next cycle.
-Credit saturates at plus and minus 32,768 bytes. Enabling, disabling or
-moving a shaper to another class sets its credit to zero.
+Credit is a signed number of bytes with eight fraction bits. When a descriptor
+of the class is committed, L + 20 bytes are subtracted, the same 20 bytes of
+preamble and gap that the guard counts, so a shaper with an idle slope of S
+bytes per tick holds its class to S / 25 of the line. In every tick in which
+the class's gate is open and the class holds a descriptor or the credit is
+negative, the idle slope is added. While time is not valid the shapers count
+ticks of their own, five in every 32 clk_core cycles (8 ns on average), and a
+change between these and the ticks of time gains or loses one tick at most.
+While the gate is closed the credit is frozen. A positive credit with an empty
+class is set to zero in the next cycle. Credit saturates at 0x7FFFFF and
+-0x800000 (1/256 byte). Enabling, disabling or moving a shaper to another
+class sets its credit to zero.
 
 Gate control lists
 ------------------
@@ -258,9 +279,10 @@ an entry still in progress at the end of the cycle is cut short.
 
 The first cycle starts at ``LIST_BASE`` when that lies in the future (less
 than 2^39 ticks ahead). When it lies in the past, the first cycle starts at
-the next tick that is a whole number of cycles after ``LIST_BASE``. The block
-finds that tick by stepping one cycle time per clk_core cycle, holding the
-default gate states meanwhile, so a base far in the past delays the start.
+the next tick that is a whole number of cycles after ``LIST_BASE``. Each list
+finds that tick on its own by stepping one cycle time in each clk_core cycle
+without a tick (about 1.2 cycles a step), holding the default gate states
+meanwhile, so a base far in the past delays the start of that list alone.
 
 While a list is not running, not yet started, or time is not valid, the
 port's gates are ``DEFAULT_GATES``, and the guard treats them as never
@@ -308,7 +330,9 @@ Registers
 write to a read-only register, a read or write of a shaper that the build does
 not have, or a write that a rule below refuses, returns ``cfg_err`` high with
 ``cfg_rdata`` zero and changes nothing. Registers reset with rst_core_n to the
-values given. The stream table and the list memory are not reset.
+values given. The stream table and the list memory are not reset. Bits
+outside a register's fields are ignored on write and read as zero, and the
+refusal rules judge the fields alone.
 
 ================  ====================  ===  =========  =============================================
 Address           Name                  Acc  Reset      Contents
@@ -351,8 +375,12 @@ Refused writes (``cfg_err``):
 
 - ``LIST_ENTRY``, ``LIST_LENGTH``, ``LIST_CYCLE`` and ``LIST_BASE_*`` of a port
   whose list runs (``LIST_CONTROL`` bit 0 set).
+- ``SCHED_CYCLE`` and ``SCHED_BASE_*`` of a schedule that runs
+  (``SCHED_CONTROL`` bit 0 set).
 - ``LIST_ENTRY`` with an interval below 4, ``LIST_LENGTH`` of 0 or above 32,
   ``LIST_CYCLE`` below 4, ``SCHED_CYCLE`` of 0.
+
+Writing run as 1 to a running list or schedule changes nothing.
 
 Register port
 -------------
@@ -406,14 +434,17 @@ rst_core_n
    and in-flight descriptors are lost, and registers return to their reset
    values (lists and schedules stop). The stream table and the list memory
    keep their contents. A register request waits without an acknowledge and
-   completes after the reset ends. The chip asserts ``rst_core_n``
-   synchronously to clk_core and resets the packet buffer's descriptor side
-   with it, which reclaims the lost buffers.
+   completes after the reset ends. A request that clk_core carried out in the
+   last cycles before the reset is either acknowledged, a write then being
+   undone by the reset, or carried out again after the reset ends. The chip
+   asserts ``rst_core_n`` synchronously to clk_core and resets the packet
+   buffer's descriptor side with it, which reclaims the lost buffers.
 
 rst_ptp_n
    Time becomes invalid in clk_core within a few cycles: lists and schedules
    fall back to their defaults and restart once time is valid again.
-   Queues, shapers and links go on.
+   Queues, shapers and links go on, the shapers on ticks of their own (see
+   Shapers).
 
 rst_cfg_n
    ``cfg_ack`` goes low. An access already passed to clk_core completes there

@@ -50,7 +50,11 @@ with the descriptor as part of the 62-bit queued entry (handle, length, class,
 frame ticks and tag), so no port divides by 25. A descriptor dropped at edge 2
 (filter) or edge 3 (enqueue) goes to the drop queue and returns its credit at
 once. Two drops due in one cycle leave in the order their descriptors were
-taken.
+taken. The drop queue holds seven words, and the ingress keeps ``desc_ready``
+low while seven descriptors could need them: words not yet taken, descriptors
+between the skid buffer and the enqueue stage, and the one that the registered
+ready may still take. A held drop link therefore stops the input before a
+take, and never a descriptor already taken.
 
 Queues and rings
 ~~~~~~~~~~~~~~~~
@@ -71,7 +75,10 @@ buffer, so arrivals cannot outrun those write slots. A port that receives one
 descriptor every two cycles while one class issues every two cycles uses all of
 the SRAM's slots, and the landing buffer absorbs the phase between them. A
 refill must reach the head cache before the next commit can happen two cycles
-later, which is why refills go first.
+later, which is why refills go first. For the same reason, an entry in the port
+input register is written to its ring in its own cycle while the landing buffer
+is empty, and a refilled entry gets its guard bit from the SRAM's read data as
+it enters the head cache.
 
 Flow control and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,13 +89,15 @@ port returns the credit when the entry leaves the landing buffer, or at edge 6
 when the descriptor goes straight to a head cache. The landing buffer
 therefore cannot overflow, whatever is still in stages 1 to 5.
 
-The loop is 8 cycles at best: written to the ring at edge 7, the registered
-``credit_return`` pulse counted at the ingress at edge 8, and the next
-descriptor for that port leaving the skid buffer at edge 9. A write may wait one
-cycle behind a refill read, and we allow one more cycle for the wire across the
-arm, so we plan on 10 cycles. Six credits over 10 cycles carry 0.6 descriptors
-a cycle per port, above the 0.5 that a link can issue. The loop may grow to 12
-cycles (one repeater register each way) before a port falls below 0.5.
+The loop is 7 cycles at best: written to the ring or the head cache from the
+port input register at edge 6, the registered ``credit_return`` pulse counted
+at the ingress at edge 7, and the next descriptor for that port leaving the
+skid buffer at edge 8. Six credits over 7 cycles carry 0.86 descriptors a cycle
+per port, above the 0.5 that a link can issue, and the loop may grow to 12
+cycles before a port falls below 0.5. Bursts stretch it: each landing-buffer
+entry ahead can wait two cycles behind refill reads, and a descriptor may wait
+in the skid buffer for a credit, so in random traffic on every port a credit
+came back after 17 cycles at worst (run bounds-1 in runs/).
 
 The enqueue stage counts the descriptors of each port and class, adding at
 enqueue and subtracting on the port's issue reports, and a report and an
@@ -118,7 +127,9 @@ for a register access. Register
 accesses to the list memory wait for such a free slot.
 
 The read-ahead finds each open class's next close. It restarts from the current
-entry whenever a class opens. Until it has found the close, a class may use
+entry whenever a class opens, and at an entry change that finds it at the end
+of the entry that ends. A read result that arrives with an entry change still
+moves the pointer's index, base and reach together. Until it has found the close, a class may use
 only the end of its open run read so far, which is safe. For example, with
 entries of 100 ticks, class A open in entries 0 and 2 only and class B open in
 entries 0 to 7, A reopens at tick 200. Its bound must then come from entry 2
@@ -130,9 +141,11 @@ The bound saturates at 1023. The guard never needs more than 657 ticks of frame
 plus 255 of ``EGRESS_LATENCY`` plus 1, that is 913, so saturation does not hold
 back a frame that fits. At the shortest interval the read-ahead only keeps pace
 with time, one entry per entry. With entries of 32 ticks or longer an entry
-gets 25 slots, so after a restart the read-ahead reaches the close within
-about one entry and ``open_ticks`` is then exact. Shorter entries can leave it
-conservative, which can delay frames but does not let one overrun a close.
+gets 25 slots, so after a restart the read-ahead gains about 24 entries in
+each entry and finds a close within the 913 ticks that the guard can need in a
+few hundred ticks (the interface document gives the bound). Shorter entries
+can leave it conservative, which can delay frames but does not let one overrun
+a close.
 
 Guard
 ~~~~~
@@ -158,7 +171,7 @@ Shapers
 
 Each port has ``SHAPED_CLASSES`` shapers (planned 4, 2 to 6 accepted), with
 the rules given under "Shapers" in the interface document. Credit is a 24-bit
-signed count of 1/256 bytes, which saturates at plus and minus 32,768 bytes.
+signed count of 1/256 bytes, which saturates at 0x7FFFFF and -0x800000.
 The idle slope is 13 bits of 1/256 byte per tick, up to 32 bytes per tick, above
 the line's 25. At commit the class's shapers are charged L + 20 bytes, because
 the preamble and gap take the wire as well. With an idle slope of 12.5 bytes per
