@@ -1691,6 +1691,7 @@ module eqs_tb;
     schedule_sweep();
     phase_sweep();
     independent_starts();
+    first_phase();
   endtask
 
   // Lists of sixteen short entries on every port, each class open in two neighbouring entries, no egress
@@ -1749,6 +1750,7 @@ module eqs_tb;
     guard_list_end();
     guard_long_entries();
     guard_random_lists();
+    refill_guard();
   endtask
 
   // Every port runs 32 entries of 4 ticks, or of 4 and 5 on odd ports, with class 7 open only in the last
@@ -1900,6 +1902,60 @@ module eqs_tb;
       wait_cycles($urandom_range(2, 8));
     end
     stop_guard_lists("guard on random lists");
+  endtask
+
+  // A long frame that reaches the head of its class from the ring while its gate closes too soon. Class c
+  // of port p is open for 120 ticks of a 150-tick cycle. Thirty ticks before the close, two or three
+  // 64-byte frames (15 ticks with the latency), a 1,000-byte frame (52 ticks) and one more 64-byte frame
+  // are taken one a cycle into the empty class, so the long frame comes from the ring. The short frames
+  // ahead of it leave at once, while it and the short frame behind it wait for the gate to reopen.
+  task automatic refill_guard();
+    logic [39:0] start;
+    logic [39:0] send_at;
+    logic [39:0] reopen;
+    int          c;
+    int          ahead;
+    int          h;
+    int          handles [$];
+    for (int p = 0; p < 8; p++) begin
+      c = (p + 2) % 8;
+      reg_write(A_ENTRY + 16'(32 * p), {8'hFF, 24'd120});
+      reg_write(A_ENTRY + 16'(32 * p + 1), {~(8'h1 << c), 24'd30});
+      reg_write(port_reg(p, R_LIST_LENGTH), 32'd2);
+      reg_write(port_reg(p, R_LIST_CYCLE), 32'd150);
+    end
+    start = ptp_count + 40'd300;
+    for (int p = 0; p < 8; p++) begin
+      set_base(port_reg(p, R_LIST_BASE_LOW), start + 40'(10 * p));
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      c = (p + 2) % 8;
+      ahead = 2 + p % 2;
+      send_at = start + 40'(10 * p + 150 + 90);
+      reopen = send_at + 40'd60;
+      while (sdiff(ptp_count, send_at) < 0)
+        @(posedge clk_ptp);
+      for (int n = 0; n < ahead + 2; n++) begin
+        h = next_handle;
+        handles.push_back(h);
+        if (n < ahead) begin
+          r_max_commit[h] = longint'(send_at) + 4;
+        end else begin
+          r_min_commit[h] = longint'(reopen) - 2;
+          r_max_commit[h] = longint'(reopen) + 6;
+        end
+        send_random(p, c, n == ahead ? 1000 : 64);
+      end
+    end
+    wait_live(0, 1000, "long frame refilled near its close");
+    foreach (handles[i]) begin
+      r_min_commit[handles[i]] = 0;
+      r_max_commit[handles[i]] = 0;
+    end
+    for (int p = 0; p < 8; p++)
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h0);
   endtask
 
   // A burst of count descriptors of 100 bytes for the empty class c of port p, taken one a cycle from edge
@@ -2124,6 +2180,7 @@ module eqs_tb;
     wait_live(0, 4000, "drops");
     frame_compare_sweep();
     held_drop_link();
+    drop_link_limit();
   endtask
 
   // Distinct values in every writable register of every port and schedule, read back, then reset values
@@ -2639,6 +2696,7 @@ module eqs_tb;
     valid_within(100, "clk_ptp restarted");
     wait_live(0, 3000, "after the stopped clk_ptp");
     shaper_without_time();
+    restart_each();
   endtask
 
   // A far past base delays only its own start. Port 2 and schedule 2 step from bases almost 2^39 ticks
@@ -2698,6 +2756,44 @@ module eqs_tb;
     reg_write(A_SCHED + 16'd12, 32'h0);
   endtask
 
+  // Each schedule is started from a base three cycles before a tick 400 ticks ahead, so that tick opens its
+  // fourth cycle, in phase 1. A schedule that starts a cycle late would still show phase 0 there, with its
+  // gates open. Stream 90 + s takes class 1 in phase 0 and class 6 in phase 1, and stream 94 + s has both
+  // gates closed. The second round uses cycles just under 2^24 ticks, so that every step carries into the
+  // upper part of the search's offset.
+  task automatic first_phase();
+    logic [23:0] cycles [2][4] = '{'{24'd500, 24'd540, 24'd580, 24'd620},
+                                   '{24'hFFFFF0, 24'hFFF001, 24'hF0000F, 24'hC00007}};
+    int          offsets [3] = '{20, 150, 260};
+    logic [39:0] start;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        reg_write(A_STREAM + 16'(90 + s), {7'd0, 1'b1, 1'b1, 3'd6, 3'd1, 2'(s), 14'd2000, 1'b1});
+        reg_write(A_STREAM + 16'(94 + s), {7'd0, 1'b0, 1'b0, 3'd6, 3'd1, 2'(s), 14'd2000, 1'b1});
+        reg_write(A_SCHED + 16'(4 * s + 1), 32'(cycles[round][s]));
+      end
+      start = ptp_count + 40'd400;
+      for (int s = 0; s < 4; s++) begin
+        set_base(A_SCHED + 16'(4 * s + 2), start - 40'(3 * longint'(cycles[round][s])));
+        reg_write(A_SCHED + 16'(4 * s), 32'h1);
+        if (m_sched_amb_until[s] != start + 40'd4)
+          fail($sformatf("first phase: the bench expects schedule %0d to start at tick %0d, not at %0d", s,
+                         m_sched_amb_until[s] - 40'd4, start));
+      end
+      foreach (offsets[i]) begin
+        while (sdiff(ptp_count, start + 40'(offsets[i])) < 0)
+          @(posedge clk_ptp);
+        for (int s = 0; s < 4; s++) begin
+          send(make_desc(new_handle(), 200, 2, 0, 1'b1, 90 + s, offsets[i]));
+          send(make_desc(new_handle(), 200, 2, 0, 1'b1, 94 + s, offsets[i]));
+        end
+      end
+      wait_live(0, 1000, "first phase");
+      for (int s = 0; s < 4; s++)
+        reg_write(A_SCHED + 16'(4 * s), 32'h0);
+    end
+  endtask
+
   // Drop words held on the drop link: five over-MAX_FRAME drops of port 0 wait there, and the descriptors
   // taken behind them for idle ports 3 and 4 must still reach their links with the usual latency
   task automatic held_drop_link();
@@ -2732,6 +2828,82 @@ module eqs_tb;
     end
     drop_mode = 1;
     wait_live(0, 1000, "held drop link");
+    reg_write(port_reg(0, R_MAX_FRAME + 1), 32'd16383);
+  endtask
+
+  // Drops and transmit descriptors offered while drop_ready is held low. Every descriptor may still need
+  // the drop link until it has passed the enqueue stage, so once seven drop descriptors are held, the input
+  // must take nothing more until drop_ready rises. The transmit descriptors taken in between go to idle
+  // ports and must still leave with the usual latency.
+  bit drop_limit_on = 1'b0;
+  int drop_limit_held = 0;
+  int drop_limit_late = 0;
+
+  always @(posedge clk_core) begin
+    if (drop_limit_on && desc_valid && desc_ready) begin
+      if (drop_limit_held >= 7)
+        drop_limit_late++;
+      if (desc_data[44:42] == 3'd0)
+        drop_limit_held++;
+    end
+  end
+
+  task automatic drop_link_limit();
+    int     handles [18];
+    int     sent;
+    int     taken;
+    int     h;
+    longint latency;
+    longint latency_max;
+    reg_write(port_reg(0, R_MAX_FRAME + 1), 32'd100);
+    drop_mode = 0;
+    wait_cycles(4);
+    drop_limit_held = 0;
+    drop_limit_late = 0;
+    drop_limit_on = 1'b1;
+
+    // Every third descriptor goes to one of ports 3 to 7, the rest are drops of port 0
+    for (int n = 0; n < 18; n++) begin
+      handles[n] = next_handle;
+      r_accept_cycle[handles[n]] = -1;
+      if (n % 3 == 1)
+        send_random(3 + n / 3 % 5, n % 8, 64);
+      else
+        send_random(0, 1, 200);
+    end
+    wait_cycles(300);
+    drop_limit_on = 1'b0;
+    taken = 0;
+    foreach (handles[n])
+      if (r_accept_cycle[handles[n]] >= 0)
+        taken++;
+    $display("drop link limit: %0d of 18 descriptors taken while drop_ready was low, %0d of them drops", taken,
+             drop_limit_held);
+    if (drop_limit_late > 0)
+      fail($sformatf("drop link limit: %0d descriptors taken after seven drops were held on a low drop_ready",
+                     drop_limit_late));
+    if (drop_limit_held < 7)
+      fail($sformatf("drop link limit: only %0d drops taken while drop_ready was low, seven fit", drop_limit_held));
+
+    // Transmit descriptors taken meanwhile
+    latency_max = 0;
+    for (int n = 1; n < 18; n += 3) begin
+      h = handles[n];
+      if (r_accept_cycle[h] < 0)
+        continue;
+      latency = r_commit_cycle[h] - r_accept_cycle[h];
+      if (r_commit_cycle[h] < 0)
+        fail($sformatf("drop link limit: handle %05h for idle port %0d, taken in cycle %0d, no first beat 300 cycles later",
+                       h, r_desc[h][44:42], r_accept_cycle[h]));
+      else if (latency > 10)
+        fail($sformatf("drop link limit: handle %05h for idle port %0d, first beat %0d edges after its take, limit 10",
+                       h, r_desc[h][44:42], latency));
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+    $display("drop link limit: first beats at most %0d edges after the take", latency_max);
+    drop_mode = 1;
+    wait_live(0, 1000, "drop link limit");
     reg_write(port_reg(0, R_MAX_FRAME + 1), 32'd16383);
   endtask
 
@@ -2858,6 +3030,62 @@ module eqs_tb;
     valid_within(100, "the clk_ptp reset with a shaper recovering");
     wait_live(0, 1000, "shaper after the clk_ptp reset");
     reg_write(port_reg(6, R_SHAPER_CONTROL), 32'h0);
+  endtask
+
+  // Every running list restarts on its own once time is valid again. Port 3 steps from a base 2^36 ticks
+  // back, a search of hours, while the other ports run 200-tick cycles whose first whole cycle after the
+  // release comes 60 to 130 ticks on. Their class 1 and class 2 frames, sent during the reset, must leave at
+  // that cycle's start and half a cycle later. The count steps by 10,037 ticks under the reset.
+  localparam int LONG_PORT = 3;
+  localparam int RESTART_STEP = 10037;
+
+  task automatic restart_each();
+    logic [39:0] release_tick;
+    logic [39:0] starts [8];
+    reg_write(port_reg(1, R_LIST_CONTROL), 32'h0);
+    for (int p = 0; p < 8; p++)
+      search_list(p, p == LONG_PORT ? 24'd40 : 24'd200);
+
+    // The lists start about 330 ticks from now and run until the reset at 600
+    release_tick = ptp_count + 40'(600 + RESTART_STEP + 30);
+    for (int p = 0; p < 8; p++) begin
+      starts[p] = release_tick + 40'(60 + 10 * p);
+      set_base(port_reg(p, R_LIST_BASE_LOW), p == LONG_PORT ? ptp_count - (40'd1 << 36) : starts[p] - 40'(52 * 200));
+      reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
+    end
+    wait_ticks(int'(sdiff(release_tick - 40'(RESTART_STEP + 30), ptp_count)));
+    for (int p = 0; p < 8; p++)
+      if (p != LONG_PORT)
+        reg_expect(port_reg(p, R_LIST_CONTROL), 32'h3, 32'h3);
+
+    // Reset, with the frames queued behind the default gates
+    #0.37;
+    rst_ptp_n = 1'b0;
+    time_ok = 1'b0;
+    for (int p = 0; p < 8; p++)
+      gate_change(p, ptp_count, 4);
+    for (int s = 0; s < 4; s++)
+      m_sched_amb_until[s] = ptp_count + 40'd100000;
+    wait_ticks(10);
+    for (int p = 0; p < 8; p++)
+      if (p != LONG_PORT)
+        search_frames(p, 24'd200, starts[p]);
+    @(negedge clk_ptp);
+    ptp_count = ptp_count + 40'(RESTART_STEP);
+    wait_ticks(int'(sdiff(release_tick, ptp_count)));
+
+    // Release
+    @(posedge clk_ptp);
+    rst_ptp_n <= 1'b1;
+    time_ok = 1'b1;
+    for (int p = 0; p < 8; p++)
+      gate_change(p, ptp_count, p == LONG_PORT ? 100000 : int'(sdiff(starts[p], ptp_count)) + 4);
+    for (int s = 0; s < 4; s++)
+      m_sched_amb_until[s] = ptp_count + 40'h7F_FFFF_FFFF;
+    valid_within(100, "the clk_ptp reset with a long search");
+    wait_live(0, 1000, "lists restarted behind a long search");
+    reg_expect(port_reg(LONG_PORT, R_LIST_CONTROL), 32'h1, 32'h3);
+    search_done("lists restarted behind a long search");
   endtask
 
   // clk_cfg reset alone during accesses
@@ -3156,6 +3384,37 @@ module eqs_tb;
       reg_write(port_reg(p, R_DEFAULT_GATES), 32'hFF);
     end
     search_done("bases far ahead");
+    due_near_miss();
+  endtask
+
+  // A base 2^18 + 1 ticks ahead differs from the next tick by a flip of bit 18 with the carry into bit 19
+  // taken from bit 18, so it tests the due comparator of the start search. Port 6 gets bases 2^18 + 6 to
+  // 2^18 + 16 ticks ahead of the bench's count, which trails the run bit by about ten ticks, each written at
+  // five phases of clk_cfg against the tick, so that in some a tick falls while the search runs. None of
+  // these lists may read as started.
+  task automatic due_near_miss();
+    logic [31:0] value;
+    logic [39:0] base;
+    int          started;
+    search_list(6, 24'd400);
+    set_base(port_reg(6, R_LIST_BASE_LOW), ptp_count + 40'h4_0000);
+    started = 0;
+    for (int j = 6; j <= 16; j++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        @(posedge clk_ptp);
+        wait_ticks(phase == 0 ? 0 : 1);
+        base = ptp_count + 40'h4_0000 + 40'(j);
+        reg_write(port_reg(6, R_LIST_BASE_LOW), base[31:0]);
+        reg_write(port_reg(6, R_LIST_CONTROL), 32'h1);
+        reg_read(port_reg(6, R_LIST_CONTROL), value);
+        if (value[1])
+          started++;
+        reg_write(port_reg(6, R_LIST_CONTROL), 32'h0);
+      end
+    end
+    if (started > 0)
+      fail($sformatf("due near miss: %0d of 55 lists with a base about 2^18 ticks ahead read as started", started));
+    reg_write(port_reg(6, R_DEFAULT_GATES), 32'hFF);
   endtask
 
   // Regions stop and wake
