@@ -3049,7 +3049,7 @@ module eqs_tb;
     // The lists start about 330 ticks from now and run until the reset at 600
     release_tick = ptp_count + 40'(600 + RESTART_STEP + 30);
     for (int p = 0; p < 8; p++) begin
-      starts[p] = release_tick + 40'(60 + 10 * p);
+      starts[p] = release_tick + 40'(110 + 10 * p);
       set_base(port_reg(p, R_LIST_BASE_LOW), p == LONG_PORT ? ptp_count - (40'd1 << 36) : starts[p] - 40'(52 * 200));
       reg_write(port_reg(p, R_LIST_CONTROL), 32'h1);
     end
