@@ -424,9 +424,9 @@ module eqs_gcl_tb;
   end
 
   // Lists in which the read-ahead pointer must stay in step without a restart.
-  // Port 4 has 32 entries of 4 ticks with class 7 open only in entries 29 to 31
+  // Port 6 has 32 entries of 4 ticks with class 7 open only in entries 29 to 31
   // and no class opening in 30 or 31, so read results meet entry changes there.
-  // On port 5 the pointer passes the 100-tick entry of class 1 during the 900-tick
+  // On port 7 the pointer passes the 100-tick entry of class 1 during the 900-tick
   // entry, and nothing opens in the 100- or 1,100-tick entries that follow. Its
   // first entry is kept under 32 ticks to leave out the settled check, because a
   // bound far from the close may sit two ticks under 1023 between reads.
@@ -434,32 +434,32 @@ module eqs_gcl_tb;
     longint base;
 
     for (int e = 0; e < 32; e++) begin
-      model_interval[4][e] = 4;
-      model_gates[4][e] = (e >= 29) ? {1'b1, model_gates[4][28][6:0]} : {1'b0, 7'(e * 29 + 7) ^ 7'(e << 2)};
+      model_interval[6][e] = 4;
+      model_gates[6][e] = (e >= 29) ? {1'b1, model_gates[6][28][6:0]} : {1'b0, 7'(e * 29 + 7) ^ 7'(e << 2)};
     end
     base = now + 400;
-    program_list(4, 32, 128, base, 8'h7F);
-    model_start[4] = base;
-    write_ok(16'h0180, 32'd1);
+    program_list(6, 32, 128, base, 8'h7F);
+    model_start[6] = base;
+    write_ok(16'h01C0, 32'd1);
     settle = 3;
-    model_running[4] = 1'b1;
+    model_running[6] = 1'b1;
 
-    model_interval[5][0] = 20;
-    model_gates[5][0] = 8'h02;
-    model_interval[5][1] = 900;
-    model_gates[5][1] = 8'h06;
-    model_interval[5][2] = 100;
-    model_gates[5][2] = 8'h02;
-    model_interval[5][3] = 1100;
-    model_gates[5][3] = 8'h02;
-    model_interval[5][4] = 180;
-    model_gates[5][4] = 8'h00;
+    model_interval[7][0] = 20;
+    model_gates[7][0] = 8'h02;
+    model_interval[7][1] = 900;
+    model_gates[7][1] = 8'h06;
+    model_interval[7][2] = 100;
+    model_gates[7][2] = 8'h02;
+    model_interval[7][3] = 1100;
+    model_gates[7][3] = 8'h02;
+    model_interval[7][4] = 180;
+    model_gates[7][4] = 8'h00;
     base = now + 200;
-    program_list(5, 5, 2300, base, 8'hFD);
-    model_start[5] = base;
-    write_ok(16'h01A0, 32'd1);
+    program_list(7, 5, 2300, base, 8'hFD);
+    model_start[7] = base;
+    write_ok(16'h01E0, 32'd1);
     settle = 3;
-    model_running[5] = 1'b1;
+    model_running[7] = 1'b1;
   endtask
 
 endmodule
