@@ -13,48 +13,40 @@ SRAMs and three clocks.
 
 The final layout of release 1.0 with its wires. The picture was drawn from rel-5's final
 database (runs/img/rel-5_final.png); release 1.0's, drawn by the same script, is byte for
-byte the same file. The placed layout of place-4 is runs/img/placed.png.
+byte the same file. The placed layout of place-4 is runs/img/placed.png, and the final
+layout of rel-7, not yet signed off, is runs/img/rel-7_final.png.
 
 ## Targets and results
 
-Release 1.0 is commit 4ccdd43: `make signoff SIGNOFF_ARGS=--release THREADS=14` in a clean
-checkout of it, from an empty build folder, one uninterrupted run through every stage to the
-GDS, the views, the whole `signoff run` in both modes at every corner and our own checks
-(runs/release-1.0.rst). It ended in **SIGNOFF PASS** with `signoff/pending` empty, and every
-own check passed. The figures below are release 1.0's unless a row names another run.
+This commit is not signed off: its RTL mends seven faults found after release 1.0 (see
+Status), and the new layout of it, run rel-7, is not yet through sign-off. Release 1.0 is
+commit 4ccdd43: `make signoff SIGNOFF_ARGS=--release THREADS=14` in a clean checkout of it,
+from an empty build folder, one uninterrupted run through every stage to the GDS, the
+views, the whole `signoff run` in both modes at every corner and our own checks
+(runs/release-1.0.rst). It ended in **SIGNOFF PASS** with `signoff/pending` empty, and
+every own check passed.
 
-RTL freeze is at commit 22e76c5 (`SHAPED_CLASSES` 2): no RTL file has changed since, and
-every figure below comes from that RTL. The runs that led there: full-1 was `make signoff`
-in a clean checkout, resumed in its folder after each flow fix (runs/full-1.rst). full-4
-was `make signoff` of commit 6c08b7a from an empty build folder, run once without a change
-through the whole `signoff run` and our own checks (runs/full-4.rst). r1 and r2 took the
-current flow (fences, the flow-built clock tree, SRAMs on the track grid) to the tree stage
-and to global route (runs/tree-1.rst). rel-3 (flow of 05feed0) and rel-4 (flow of f3b81ab)
-were `make signoff` in clean checkouts through the whole `signoff run` (runs/rel-3.rst,
-runs/rel-4.rst). rel-5 was `make signoff SIGNOFF_ARGS=--record` of b170aa5 from an empty
-build folder in one uninterrupted run (runs/rel-5.rst); its figures are the record,
-`runs/signoff.csv`, that release 1.0's `record` check compares with. rel-6, the same flow
-from a clean checkout of 1c81bc2, ended in SIGNOFF PASS in two commands in one folder
-(runs/rel-6.rst). Release 1.0 repeated rel-5 and rel-6: every figure that the flow prints,
-the committed views byte for byte, and all but the RTL simulation's run time among
-sign-off's figures.
-runs/README.rst has the table of runs.
-The bench, coverage and mutant figures are release 1.0's `signoff run`; CI runs the same checks.
-The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and are
-estimates to that extent.
+The layout, timing, clock, power and area figures below are release 1.0's, on the RTL of
+4ccdd43, unless a row names another run. The bench, coverage, mutant and cell figures are
+this commit's, from `signoff run --only lock,design,bench,coverage,mutants` (run ci-7, `make ci` in a clean checkout) and
+the synthesis of rel-7. runs/README.rst has the table of runs, and the run records say how
+the flow reached release 1.0. rel-5 was `make signoff SIGNOFF_ARGS=--record` of b170aa5;
+its figures are the record, `runs/signoff.csv`, that release 1.0's `record` check compared
+with. The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and
+are estimates to that extent.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Limit | Measured | Run |
 |---|---|---|---|
 | clk_core period, setup and hold | 1.25 ns; slack not negative | met: sign-off setup +32.1 ps at SS (+199.3 at TT, +289.6 at FF), hold +7.39 ps at FF, both modes; the ECO stages made 3 flavour swaps and put in 1 delay cell and 38 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | release 1.0, `signoff run` |
-| Accepted descriptors per 1,000 cycles | at least 995 | 999 | release 1.0, `signoff run` (bench, workload) |
-| Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | release 1.0, `signoff run` (bench, workload) |
-| Descriptor in to first beat | at most 10 cycles | 8 | release 1.0, `signoff run` (bench, workload and stop_wake) |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (26 of 30 and 19 of 20 before the tests of 5188903) | release 1.0, `signoff run` (mutants); CI runs the same check |
-| Line and branch coverage | 90% from RTL freeze | 99.2% of lines (1,017 of 1,025), 99.2% of branches (512 of 516) | release 1.0, `signoff run` (coverage); CI runs the same check |
-| Cells | plan 128,000, ceiling 256,000 | 128,133 at synthesis (111,767 without ABC's buffers), 21,385 flops, 277 clock gates, by unit in doc/plan.rst (Size); sign-off's size check passes | release 1.0, synthesis of the frozen RTL |
+| Accepted descriptors per 1,000 cycles | at least 995 | 999 | ci-7, `signoff run` (bench, workload) |
+| Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | ci-7, `signoff run` (bench, workload) |
+| Descriptor in to first beat | at most 10 cycles | 8 | ci-7, `signoff run` (bench, workload and stop_wake) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 of 30 and 19 of 20 before the tests for mutants 17 and 91 of the new start searches) | ci-7, `signoff run` (mutants); CI runs the same check |
+| Line and branch coverage | 90% from RTL freeze | 99.5% of lines (1,025 of 1,030), 99.4% of branches (514 of 517) | ci-7, `signoff run` (coverage); CI runs the same check |
+| Cells | about 52,000 (the size check allows 78,000) | missed: 138,311 at synthesis (118,874 without ABC's buffers), 21,851 flops, 287 clock gates, by unit in the plan's Size section; listed in `signoff/pending` | rel-7, synthesis |
 | SLVT share of cells | at most 32% | 7.0% of cells (8,947 of 127,674; 6.6% of area), SLVT clock cells included | release 1.0 final database, `scripts/clock_checks.tcl` |
 | clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | release 1.0 final database, `scripts/trunk_report.tcl` |
-| Utilization over the L at the start | 54% | 54.1% (23,460 of the L core's 43,374 um2); ports 1 to 5 61 to 64%, port 6 52%, port 0 40%, port 7 31%, shared 51%. With the fences (run r1, legalized): 54.4%, ports 52.2 to 53.5%, shared 56.9%. After routing (fill and decap left out, SRAMs in): 57.4% over the L, ports 55.8 to 57.0%, shared 58.6% | place-4 at the start; release 1.0 final database after routing; `scripts/check_floorplan.tcl` |
+| Utilization over the L at the start | 54% (the floorplan check allows 1.5 points either way) | missed: 56.4% (24,467 of the L core's 43,374 um2), port tiles 52.8 to 54.5%, shared region 62.3%, listed in `signoff/pending`; the outline is the limits' die area goal, so the tiles cannot grow. Release 1.0's RTL read 54.1% (place-4), and 57.4% over the L after routing | rel-7a at the start, place-4, release 1.0 final database; `scripts/check_floorplan.tcl` |
 | Insertion delay, skew per clock | 350 ps, 80 ps | met: clk_core 322.1 / 76.7 ps at SS and 221.9 / 56.6 ps at FF on extracted wires, gates at 140.5 to 157.5 ps (the clock nets above the leaves on M6 and M7, design review C12). clk_ptp 138.9 / 8.2, clk_cfg 144.0 / 10.9 ps at SS. Sign-off's clocks check: port registers at most 29.3 ps from the mean (limit 62.5); clock slew at TT at most 46.8 ps (limit 60) | release 1.0 final database with sign-off's extracted wires (the report equals runs/rel-5_trunk_final.txt), `signoff run` (clocks) |
 | Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +659.5 ps (SS, port 2), hold at least +133.8 ps (FF, shared) | release 1.0 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
 | Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 71.5 ps at SS, 31.1 ps at FF on extracted wires | release 1.0 final database, `scripts/clock_checks.tcl` |
@@ -140,53 +132,57 @@ Only `signoff run` results that end in SIGNOFF PASS count as signed off.
 
 ## Status
 
-Release 1.0 is commit 4ccdd43, signed off: `make signoff SIGNOFF_ARGS=--release THREADS=14`
-of it, from a clean checkout and an empty build folder in one uninterrupted run, ended in
-SIGNOFF PASS with `signoff/pending` empty, and our own checks passed (runs/release-1.0.rst).
-RTL freeze is declared at commit 22e76c5: the RTL, the testbench and its figures stand as
-they are, coverage runs in CI, and later changes go through the flow and constraints only.
+This commit is not signed off. Release 1.0, commit 4ccdd43, is: `make signoff
+SIGNOFF_ARGS=--release THREADS=14` of it, from a clean checkout and an empty build folder in
+one uninterrupted run, ended in SIGNOFF PASS with `signoff/pending` empty, and our own
+checks passed (runs/release-1.0.rst).
 
-Closed: the specification (`doc/`), the reference model, the full-size RTL, the testbench
-with all twelve runs passing, coverage and the mutant draw in CI, the constraints for
-both modes, and the flow from synthesis to a routed GDS. full-4 (`make signoff` in a clean
-checkout of 6c08b7a, one uninterrupted run, runs/full-4.rst) took the design through every
-stage and ran `signoff run` whole in both modes at every corner: SIGNOFF FAIL, with 20
-checks passing (equivalence, gate-level simulation, crossings, power, IR drop at 1.74%,
-grid, coverage, mutants among them), setup met, and every miss a row of `signoff/pending`.
-Our own checks ran on its final database, and each is seen failing on a bad input.
+Since release 1.0 the RTL mends seven faults that its ports showed, each with a test that
+fails on release 1.0's RTL and passes now (tests/README.rst):
 
-Since then the flow fences each port's cells into its tile, builds the clock trunk as
-matched chains and the leaf trees itself, stands the SRAMs on the M4 track grid and the
-shared region's SRAMs against the west edge, and buffers every port at legalization
-(runs/tree-1.rst, runs/pin_escape.rst). rel-3 (runs/rel-3.rst) took that flow through
-sign-off and failed on its ECO route and its routed trunk (design review C9 to C12). rel-4
-(runs/rel-4.rst), with the clock nets above the leaves on M6 and M7, a leaf buffer for each
-SRAM, an ECO route that routes the whole die again and flavour swaps after it, failed only on
-slew at three nets (C16). rel-5 (runs/rel-5.rst) was `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of b170aa5, one uninterrupted run from an empty
-build folder, with the ECO route buffering every load within 15% of the slew limit: SIGNOFF
-OPEN, 28 checks passing and only `rebuilt` open, since that commit carried rel-4's views.
-rel-6 (runs/rel-6.rst), in a clean checkout of 1c81bc2 with rel-5's views committed and
-nothing pending, built every stage and view from an empty build folder, and `signoff run
---release` in that folder then ended in **SIGNOFF PASS**: 30 checks passing (`rebuilt`,
-`record` and `faults` among them), setup +32.1 ps and hold +7.39 ps, no pin over the slew
-or capacitance limits, the clock trunk within its targets on extracted wires (322.1 / 76.7
-ps at SS), clock slew at TT 46.8 ps, LVS and DRC clean, routing and parasitics clean, IR
-drop 2.04%; our own checks all pass. The flow repeated rel-5 exactly (design review C6).
+- One list's start search held back the start of every other list with a past base, and
+  the same for schedules. Each list and schedule now has a search of its own.
+- A held drop link stopped descriptors already taken for the transmit links. `desc_ready`
+  now falls before a take while seven descriptors could need the drop link.
+- `SCHED_CYCLE` and `SCHED_BASE_*` written while a schedule ran gave a phase that followed
+  neither setting. These writes are now refused, like a running list's registers.
+- The guard passed frames past a close at the end of a list, and past the close of an entry
+  longer than 1,023 ticks. The list tracker's read-ahead pointer now moves its index, base
+  and reach together, and restarts when it stands at the end of an entry that ends.
+- A class's third descriptor in a row missed its commit slot. The port input register now
+  writes to the ring in its own cycle while the landing buffer is empty, and a refilled
+  entry gets its guard bit as it enters the head cache.
+- The shapers stopped while time was not valid. They now count ticks of their own then.
 
-Release 1.0 (runs/release-1.0.rst), `make signoff SIGNOFF_ARGS=--release` of 4ccdd43 from a
-clean checkout and an empty build folder, ran every stage, the views, the whole `signoff
-run` and our own checks in one command without a stop, and ended in SIGNOFF PASS with the
-figures of rel-5 and rel-6. The release run carries `--release` alone: signoff refuses
-`--record` together with `--release`, and a release's `record` check compares its figures
-with the record written in a run of its own, here rel-5's `runs/signoff.csv` (18 of 18
-figures within 2%). The Makefile stops at once on that pair of arguments.
+The shift-mode constraints now clock every register behind a clock gate, and CI judges
+them as it judges the functional ones. The limits hold the specification's estimate of
+52,000 cells, and the floorplan check holds the start to 54% in both directions. The design
+misses both (below).
 
-Open (`signoff/pending` is empty; nothing is waived):
+These changes go through one new layout, run rel-7 (runs/rel-7.rst), a clean checkout of
+91c3f53 through the whole flow. It reached the GDS with setup +25.68 ps and hold +5.99 ps
+on the flow's own report, but with 88 pins over the slew limit after the ECO route, and its
+views and sign-off are still to run. The layout, timing, clock and power
+figures in the table above are therefore release 1.0's, on the RTL of 4ccdd43, and the
+committed views and picture are release 1.0's. The flow's ECO stages are part of every
+run, so no ECO script or patch is tied to release 1.0's database.
 
+Open:
+
+- The cell count misses the specification's estimate: 138,311 cells at synthesis against
+  52,000, where sign-off's size check allows 78,000 (`signoff/pending`, the plan's Size
+  section).
+- The start misses 54%: the mended RTL reads 56.4% over the L at the start (rel-7a), 62.3%
+  in the shared region, since the outline is the limits' die area goal and cannot grow
+  with the cells (`signoff/pending`, the plan's Measured outline section).
+- The current RTL is not yet laid out through sign-off (rel-7, above).
 - There is no timing model of the shift mode; the shift mode is timed only on the block's
   own database (views/README.rst).
-- 1,974 synthesized cells drive no flop, SRAM or port: nodes that the RTL's `keep` holds
-  (doc/plan.rst, Size). They stay in the layout.
+- 2,859 synthesized cells drive no flop, SRAM or port: nodes that the RTL's `keep` holds
+  (the plan's Size section). They stay in the layout.
+- The shapers' own tick while time is not valid comes from clk_core, so it is 8 ns only
+  while clk_core runs at 800 MHz.
+- A descriptor waits in the landing buffer behind earlier descriptors of other classes of
+  its port, so a lower class that arrived first can still take a commit slot ahead of it.
 - The SRAMs have only typical timing views and abstract layouts, so timing through them and
   the power and IR figures are estimates (a 10% derate stands in for their slow corner).
