@@ -331,9 +331,10 @@ Shift mode is constrained by ``constraints/shift.sdc``: all three clocks at
 of their chain's clock. ``scan_en`` and ``test_mode`` are high while the chains
 shift, but the constraints give them no case value, because OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1 and would leave
-every register behind a gate unclocked. Both are timed at 5 ns from the mean
-arrival instead (``scan_en`` from each clock, every register against its own
-clock), and both inputs of every scan flop are timed. ``scan_en`` drives the
+every register behind a gate unclocked. Both are timed from the mean arrival
+of clk_core instead, ``test_mode`` at 5 ns and ``scan_en`` at 0.2 ns, because
+``scan_en`` also reaches the clk_ptp and clk_cfg chains, where its crossing is
+bounded to 1.25 ns like every other. Both inputs of every scan flop are timed. ``scan_en`` drives the
 scan enable of every scan flop and the test enable of the 268 inferred clock
 gates through a buffer tree (510 leaf and 26 branch buffers). ``test_mode``
 and ``scan_en`` each turn the nine regional clock gates on. The block has no constraints for capture cycles (``scan_en``
