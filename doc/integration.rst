@@ -121,8 +121,9 @@ more room there. The scan ports carry no traffic in functional mode, where
 their budget is half a clk_core period only to keep them constrained. The
 resets are asynchronous inputs: their assertion must reach the synchronizers
 and the gated outputs within one clk_core period (1,250 ps), and they have
-no hold check. ``scan_en`` and ``test_mode`` are constants in each mode and
-are not timed, so they must have settled before the first edge of a mode.
+no hold check. ``scan_en`` and ``test_mode`` are constants in functional mode
+and are not timed there. In shift mode they are timed from clk_core, at 0.2 ns
+and 5 ns (see Scan), and they must have settled before the first shift edge.
 
 Resets
 ------
@@ -326,21 +327,22 @@ netlist as ``scripts/scan_shift.sh`` does, because repair may put inverters on
 a chain. That script, run on rel-5's final database within ``make signoff``,
 shifted 11,884 bits intact through each of the twelve chains.
 
-Shift mode is constrained by ``constraints/shift.sdc``: all three clocks at
-100 MHz, the resets released, and the scan ports at 5 ns from the mean arrival
-of their chain's clock. ``scan_en`` and ``test_mode`` are high while the chains
+Shift mode is constrained by ``constraints/shift.sdc``: all three clocks at 100
+MHz, the resets released, and the scan ports at 5 ns from the mean arrival of
+their chain's clock. ``scan_en`` and ``test_mode`` are high while the chains
 shift, but the constraints give them no case value, because OpenSTA passes no
 clock edge through a clock gate whose test enable is held at 1 and would leave
-every register behind a gate unclocked. Both are timed from the mean arrival
-of clk_core instead, ``test_mode`` at 5 ns and ``scan_en`` at 0.2 ns, because
+every register behind a gate unclocked. Both are timed from the mean arrival of
+clk_core instead, ``test_mode`` at 5 ns and ``scan_en`` at 0.2 ns, because
 ``scan_en`` also reaches the clk_ptp and clk_cfg chains, where its crossing is
-bounded to 1.25 ns like every other. Both inputs of every scan flop are timed. ``scan_en`` drives the
-scan enable of every scan flop and the test enable of the 268 inferred clock
-gates through a buffer tree (510 leaf and 26 branch buffers). ``test_mode``
-and ``scan_en`` each turn the nine regional clock gates on. The block has no constraints for capture cycles (``scan_en``
-low with ``test_mode`` high), which are not one of its modes. Sign-off's
-timing met setup and hold in shift mode at every corner in rel-5 (setup at
-least +970.9 ps, hold at least +7.39 ps).
+bounded to 1.25 ns like every other. Both inputs of every scan flop are timed.
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+the 268 inferred clock gates through a buffer tree (510 leaf and 26 branch
+buffers). ``test_mode`` and ``scan_en`` each turn the nine regional clock gates
+on. The block has no constraints for capture cycles (``scan_en`` low with
+``test_mode`` high), which are not one of its modes. Sign-off's timing met
+setup and hold in shift mode at every corner in rel-5 (setup at least +970.9
+ps, hold at least +7.39 ps).
 
 Hand-off views
 --------------

@@ -85,6 +85,7 @@ rel-7     rel-7a's stages kept (91c3f53), tree and repair                tree   
 rel-7     global route and repair                                        global rt  +11.7 ps  0          +10.4 ps   0         \-      \-
 rel-7     detailed route, iterations 0 to 5                              detail rt  \-        \-         \-         \-        0       \-
 rel-7     ECO stages; 88 pins over the slew limit                        final      +25.7 ps  0          +6.0 ps    \-        0       \-
+rel-7     signoff run, both modes: SIGNOFF FAIL, 23 pass, slew fails     signoff    \-        \-         \-         \-        0       19,330 um2
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the

@@ -96,14 +96,53 @@ build and repair are unchanged, so the cause lies in the larger placement
 (56.4% at the start against 54.1%) and has not been traced. Sign-off's
 extraction decides whether these pins break the limits.
 
+Sign-off
+--------
+
+``signoff run signoff/eqs.toml -D flow=build/flow`` with an ``--out`` folder of its
+own, in the run's checkout, both modes at every corner, before the views were built: SIGNOFF
+FAIL, 23 checks passing, ``size`` open. Passing: slack (42 of 42, setup and
+hold in both modes at SS, TT and FF), clocks, LVS, DRC, routing, parasitics,
+IR, power (39.91 mW), equivalence, gate-level simulation, crossings, coverage,
+mutants and goals. The failures:
+
+==============  ===================================================================
+Check           What failed
+==============  ===================================================================
+electrical      slew: 40 pins over at SS, 60 at TT, 88 at FF in each mode; worst
+                ``_141106_/B``, 0.3838 ns at SS and 0.4207 ns at FF (limit 0.32)
+constrained     shift mode: ``scan_en`` timed from all three clocks, with the copies
+                of the other clocks made false paths, which sign-off does not take
+                as a bound on a crossing
+sdc             shift mode: ``test_mode`` had no port budget
+rebuilt         no views built
+faults          the planted chain fault's clean run failed, because this commit's
+                floorplan check failed on the start utilization, which it did not
+                yet report as the listed miss
+record          cell area, cells, power, wire length, timed and excepted endpoints
+                moved beyond 2% of release 1.0's record
+==============  ===================================================================
+
+The shift constraints were mended after this run (scan_en from clk_core alone
+with a 0.2 ns budget and its crossings bounded to 1.25 ns, test_mode budgeted
+at 5 ns), and CI's early sign-off passes on them; they have not been timed on
+this run's final database. The floorplan check now reports the start as the
+listed miss. The record is release 1.0's and has to be written again for the
+new RTL with ``--record``.
+
+CI (ci-7)
+---------
+
+``.ci/run`` in a clean checkout of 0cf2aef with an empty HOME (``make ci``):
+@@CI@@
+
 Open at this record
 -------------------
 
-The run reached the GDS at 19:50 on 2026-12-24. ``signoff run`` was started on
-it in the same folder, and the hand-off views were not built, so the committed
-views are still release 1.0's and sign-off's ``rebuilt`` check cannot pass on
-this run. Neither result is in this record. What follows: the views, sign-off
-in both modes at every corner, the slew above, our own checks (the gated-flop
-share may come close to its 85% target, since the twelve start searches add
-about 400 ungated flops), and then the record, the views and the README.
-
+The run reached the GDS at 19:50 on 2026-12-24. The hand-off views were not
+built, so the committed views are still release 1.0's. What follows: the slew
+at the ``scan_en`` tree and the other pins above, the views, sign-off again
+with the mended shift constraints and ``--record``, our own checks (the
+gated-flop share may come close to its 85% target, since the twelve start
+searches add about 400 ungated flops), and then this record, the views and the
+README.

@@ -161,8 +161,10 @@ misses both (below).
 
 These changes go through one new layout, run rel-7 (runs/rel-7.rst), a clean checkout of
 91c3f53 through the whole flow. It reached the GDS with setup +25.68 ps and hold +5.99 ps
-on the flow's own report, but with 88 pins over the slew limit after the ECO route, and its
-views and sign-off are still to run. The layout, timing, clock and power
+on the flow's own report, but with 88 pins over the slew limit after the ECO route. Its
+`signoff run` (before the views were built) passed slack in both modes at every corner,
+LVS, DRC and 20 more checks, and failed on slew (40 pins over at SS), on the shift
+constraints as they stood then (mended since), on the record and on the missing views. The layout, timing, clock and power
 figures in the table above are therefore release 1.0's, on the RTL of 4ccdd43, and the
 committed views and picture are release 1.0's. The flow's ECO stages are part of every
 run, so no ECO script or patch is tied to release 1.0's database.
