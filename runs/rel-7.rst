@@ -134,7 +134,13 @@ CI (ci-7)
 ---------
 
 ``.ci/run`` in a clean checkout of 0cf2aef with an empty HOME (``make ci``):
-@@CI@@
+passed, in 33 minutes. The sign-off command's bench (17 of 17), coverage
+(99.5% of lines, 1,025 of 1,030, and 99.4% of branches, 514 of 517) and mutants
+(30 of 30, 20 of 20) passed, with 999 descriptors accepted and 500 issued per
+1,000 cycles and a latency of 8. So did the four-state check, the unit benches,
+the views' read-back test, the CI checks in both modes, ``signoff run --early``
+and the self-tests. The quick CI placement reads 55.3% over the L, within the
+start band, since it skips repair.
 
 Open at this record
 -------------------

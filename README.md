@@ -28,7 +28,7 @@ every own check passed.
 
 The layout, timing, clock, power and area figures below are release 1.0's, on the RTL of
 4ccdd43, unless a row names another run. The bench, coverage, mutant and cell figures are
-this commit's, from `signoff run --only lock,design,bench,coverage,mutants` (run ci-7, `make ci` in a clean checkout) and
+this commit's, from `signoff run --only lock,design,bench,coverage,mutants` (run ci-7, `make ci` in a clean checkout of 0cf2aef) and
 the synthesis of rel-7. runs/README.rst has the table of runs, and the run records say how
 the flow reached release 1.0. rel-5 was `make signoff SIGNOFF_ARGS=--record` of b170aa5;
 its figures are the record, `runs/signoff.csv`, that release 1.0's `record` check compared
