@@ -76,6 +76,70 @@ unset_dont_use $delay_masters
 set slew_after_design [sta::max_slew_violation_count]
 note "repair_design: $slew_after_design pins over their slew limit"
 
+# 2a. The nets that repair_design has just made have no extracted wires, so the timer, and
+# step 2b below, see them without wire. In rel-7 it put two long-wire repeaters (wire26237,
+# wire26239) on a net of 171 loads and left them 101 and 70 loads over 14 by 22 um. Routed on
+# M2 and M3, their far loads read up to 0.42 ns of slew at FF against 0.32: every pin that
+# sign-off's slew check failed. Each net that this stage's repair made, with more than
+# $split_loads loads, has its loads split by location into groups of at most that many, each
+# on a buffer of its own at its centre. The groups halve the loads along the longer side of
+# their box until each is small enough.
+set split_loads 24
+set slew_buffer BUFx8_ASAP7_75t_L
+proc location_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [location_groups [lrange $sorted $half end] $limit]]
+}
+set repair_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend repair_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set split_cells 0
+foreach net_name $repair_nets {
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  if {[llength $loads] <= $split_loads} {
+    note "repair_design's net $net_name: [llength $loads] loads, kept"
+    continue
+  }
+  set items {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend items [list [get_full_name $pin] $x $y]
+  }
+  set groups [location_groups $items $split_loads]
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+    insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins [lmap item $group {lindex $item 0}]] \
+      -location [list $x $y] -buffer_name eco_split_ -net_name eco_split_net_
+    incr split_cells
+  }
+  note "repair_design's net $net_name: [llength $loads] loads split into [llength $groups] groups\
+        of at most $split_loads, each on a new buffer"
+}
+note "split: $split_cells buffers"
+
 # 2b. The slew that repair_design does not see. The resizer judges on its own estimates (here
 # none, EST-0027, so wire load models), not on the extracted wires that the timer reads: in
 # rel-4 it found 3 violations where the timer counted 53 pins over 320 ps at SS, most of them
@@ -86,7 +150,6 @@ note "repair_design: $slew_after_design pins over their slew limit"
 # every corner): this stage then routes the whole die again, and the loads over the limit move
 # from net to net. rel-4's final database had 31 pins at SS up to 14 ps over on three nets that
 # had passed before its reroute, while its two nets over before it passed after.
-set slew_buffer BUFx8_ASAP7_75t_L
 set slew_limit 320.0
 set slew_margin 0.15
 proc slew_violators {} {
