@@ -91,10 +91,9 @@ route's repair leaves because it buffers only cell inputs::
    eco_route: slew at scan_en_leaf_135/Y: not a cell's input, left
    eco: 4 slew swaps, 88 pins over their slew limit
 
-The ``scan_en`` tree carries no case value in shift mode any more, but its
-build and repair are unchanged, so the cause lies in the larger placement
-(56.4% at the start against 54.1%) and has not been traced. Sign-off's
-extraction decides whether these pins break the limits.
+Sign-off's pins over the limit (below) all lie on two nets that the ECO
+route's own ``repair_design`` made, where the outputs of the ``scan_en`` tree
+were within the limit; rel-8 (``rel-8.rst``) traces them and mends the stage.
 
 Sign-off
 --------
@@ -146,8 +145,8 @@ Open at this record
 -------------------
 
 The run reached the GDS at 19:50 on 2026-12-24. The hand-off views were not
-built, so the committed views are still release 1.0's. What follows: the slew
-at the ``scan_en`` tree and the other pins above, the views, sign-off again
+built, so the committed views are still release 1.0's. What followed: the slew
+above, the views, sign-off again
 with the mended shift constraints and ``--record``, our own checks (the
 gated-flop share may come close to its 85% target, since the twelve start
 searches add about 400 ungated flops), and then this record, the views and the
