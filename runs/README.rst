@@ -11,7 +11,7 @@ area. A dash is a figure that the stage does not give. The records are
 ``flow_notes.rst`` (bring-up, synthesis size, placement, worst paths, CI
 times), ``size.rst`` (the cell count against the plan), ``cts-1.rst`` and
 ``cts-2.rst`` (the clock trunk), ``tree-1.rst`` (fences, the matched trunk and the flow-built
-leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``rel-3.rst`` (the flow of 05feed0 through sign-off, and its ECO route again as rel-3b and rel-3c), ``rel-4.rst`` (the flow of f3b81ab through sign-off, its trials and its ECO route again as rel-4b and rel-4c), ``rel-5.rst`` (the current flow, one uninterrupted clean-checkout run through sign-off), ``rel-6.rst`` (rel-5's flow again from a clean checkout with its views committed: SIGNOFF PASS), ``release-1.0.rst`` (release 1.0: one uninterrupted clean-checkout run of 4ccdd43 with ``--release``, SIGNOFF PASS), ``rel-7.rst`` (the RTL mended after release 1.0 through the flow, and its start utilization), ``bounds-1.rst`` (the guard, credit and eligibility bounds of the interface document), ``route-1.rst`` (global route and the first
+leaf trees), ``pin_escape.rst`` (the SRAM pin columns), ``repeat-1.rst`` (which stages repeat, the tree stage's hold margin, rel-1), ``rel-2.rst`` (the current flow through detailed routing), ``rel-3.rst`` (the flow of 05feed0 through sign-off, and its ECO route again as rel-3b and rel-3c), ``rel-4.rst`` (the flow of f3b81ab through sign-off, its trials and its ECO route again as rel-4b and rel-4c), ``rel-5.rst`` (the current flow, one uninterrupted clean-checkout run through sign-off), ``rel-6.rst`` (rel-5's flow again from a clean checkout with its views committed: SIGNOFF PASS), ``release-1.0.rst`` (release 1.0: one uninterrupted clean-checkout run of 4ccdd43 with ``--release``, SIGNOFF PASS), ``rel-7.rst`` (the RTL mended after release 1.0 through the flow, and its start utilization), ``rel-8.rst`` (rel-7 continued from the mended ECO route, with views and sign-off), ``bounds-1.rst`` (the guard, credit and eligibility bounds of the interface document), ``route-1.rst`` (global route and the first
 detailed routes), and ``full-1.rst``, ``full-2.rst`` and ``full-3.rst`` (the
 clean-checkout runs).
 
@@ -86,6 +86,8 @@ rel-7     global route and repair                                        global 
 rel-7     detailed route, iterations 0 to 5                              detail rt  \-        \-         \-         \-        0       \-
 rel-7     ECO stages; 88 pins over the slew limit                        final      +25.7 ps  0          +6.0 ps    \-        0       \-
 rel-7     signoff run, both modes: SIGNOFF FAIL, 23 pass, slew fails     signoff    \-        \-         \-         \-        0       19,330 um2
+rel-8     rel-7's stages kept (d6c40aa), ECO route splits its own nets   final      +29.0 ps  0          +6.0 ps    \-        0       \-
+rel-8     signoff run --record, both modes: SIGNOFF OPEN, 28 pass, size  signoff    +29.4 ps  0          +6.0 ps    \-        0       19,333 um2
 ========  =============================================================  =========  ========  =========  =========  ========  ======  ==========
 
 place-4 (``make place``, 8 threads, 56 minutes for the placement stages) is the

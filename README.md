@@ -9,50 +9,53 @@ priority allow. Dropped descriptors go back on a drop return link. It is one fla
 in ASAP7 at 800 MHz, laid out as an L around a corner of the packet buffer, with ten
 SRAMs and three clocks.
 
-![routed layout](runs/img/rel-5_final.png)
+![routed layout](runs/img/rel-8_final.png)
 
-The final layout of release 1.0 with its wires. The picture was drawn from rel-5's final
-database (runs/img/rel-5_final.png); release 1.0's, drawn by the same script, is byte for
-byte the same file. The placed layout of place-4 is runs/img/placed.png, and the final
-layout of rel-7, not yet signed off, is runs/img/rel-7_final.png.
+The final layout of run rel-8, this commit's RTL and flow, with its wires. Release 1.0's
+final layout is runs/img/rel-5_final.png (its own, drawn by the same script, is byte for
+byte the same file), and the placed layout of place-4 is runs/img/placed.png.
 
 ## Targets and results
 
-This commit is not signed off: its RTL mends seven faults found after release 1.0 (see
-Status), and the new layout of it, run rel-7, is not yet through sign-off. Release 1.0 is
-commit 4ccdd43: `make signoff SIGNOFF_ARGS=--release THREADS=14` in a clean checkout of it,
-from an empty build folder, one uninterrupted run through every stage to the GDS, the
-views, the whole `signoff run` in both modes at every corner and our own checks
-(runs/release-1.0.rst). It ended in **SIGNOFF PASS** with `signoff/pending` empty, and
-every own check passed.
+This commit's layout is run rel-8 (runs/rel-8.rst): `make gds`, `make views` and `make
+signoff SIGNOFF_ARGS=--record THREADS=14` of d6c40aa, whose RTL, constraints and flow are
+this commit's. Its `signoff run` in both modes at every corner ended in **SIGNOFF OPEN**:
+28 checks passed, and `size` is open, a miss of the specification's cell estimate listed in
+`signoff/pending` (below). SIGNOFF OPEN is not a sign-off. Our own checks passed on its
+final database.
 
-The layout, timing, clock, power and area figures below are release 1.0's, on the RTL of
-4ccdd43, unless a row names another run. The bench, coverage, mutant and cell figures are
-this commit's, from `signoff run --only lock,design,bench,coverage,mutants` (run ci-7, `make ci` in a clean checkout of 0cf2aef) and
-the synthesis of rel-7. runs/README.rst has the table of runs, and the run records say how
-the flow reached release 1.0. rel-5 was `make signoff SIGNOFF_ARGS=--record` of b170aa5;
-its figures are the record, `runs/signoff.csv`, that release 1.0's `record` check compared
-with. The tree and timing figures rest on the SRAMs' typical-only views (10% derate) and
-are estimates to that extent.
+Release 1.0 is commit 4ccdd43, on the RTL before the mends of the Status section: `make
+signoff SIGNOFF_ARGS=--release THREADS=14` in a clean checkout of it, from an empty build
+folder, one uninterrupted run through every stage to the GDS, the views, the whole `signoff
+run` in both modes at every corner and our own checks (runs/release-1.0.rst). It ended in
+SIGNOFF PASS with `signoff/pending` empty, and every own check passed.
+
+The figures below are rel-8's unless a row names another run. The bench, coverage and
+mutant figures are the same in rel-8's sign-off and in ci-7 (`make ci` in a clean checkout
+of 0cf2aef, the same RTL and bench). runs/README.rst has the table of runs, and the run
+records say how the flow reached these results. rel-8's figures are the record,
+`runs/signoff.csv`, with which sign-off's `record` check compares. The tree and timing
+figures rest on the SRAMs' typical-only views (10% derate) and are estimates to that
+extent.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period, setup and hold | 1.25 ns; slack not negative | met: sign-off setup +32.1 ps at SS (+199.3 at TT, +289.6 at FF), hold +7.39 ps at FF, both modes; the ECO stages made 3 flavour swaps and put in 1 delay cell and 38 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | release 1.0, `signoff run` |
-| Accepted descriptors per 1,000 cycles | at least 995 | 999 | ci-7, `signoff run` (bench, workload) |
-| Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | ci-7, `signoff run` (bench, workload) |
-| Descriptor in to first beat | at most 10 cycles | 8 | ci-7, `signoff run` (bench, workload and stop_wake) |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 of 30 and 19 of 20 before the tests for mutants 17 and 91 of the new start searches) | ci-7, `signoff run` (mutants); CI runs the same check |
-| Line and branch coverage | 90% from RTL freeze | 99.5% of lines (1,025 of 1,030), 99.4% of branches (514 of 517) | ci-7, `signoff run` (coverage); CI runs the same check |
-| Cells | about 52,000 (the size check allows 78,000) | missed: 138,311 at synthesis (118,874 without ABC's buffers), 21,851 flops, 287 clock gates, by unit in the plan's Size section; listed in `signoff/pending` | rel-7, synthesis |
-| SLVT share of cells | at most 32% | 7.0% of cells (8,947 of 127,674; 6.6% of area), SLVT clock cells included | release 1.0 final database, `scripts/clock_checks.tcl` |
-| clk_core flops behind a regional gate | at least 85% | 86.9% (18,473 of 21,248) | release 1.0 final database, `scripts/trunk_report.tcl` |
-| Utilization over the L at the start | 54% (the floorplan check allows 1.5 points either way) | missed: 56.4% (24,467 of the L core's 43,374 um2), port tiles 52.8 to 54.5%, shared region 62.3%, listed in `signoff/pending`; the outline is the limits' die area goal, so the tiles cannot grow. Release 1.0's RTL read 54.1% (place-4), and 57.4% over the L after routing | rel-7a at the start, place-4, release 1.0 final database; `scripts/check_floorplan.tcl` |
-| Insertion delay, skew per clock | 350 ps, 80 ps | met: clk_core 322.1 / 76.7 ps at SS and 221.9 / 56.6 ps at FF on extracted wires, gates at 140.5 to 157.5 ps (the clock nets above the leaves on M6 and M7, design review C12). clk_ptp 138.9 / 8.2, clk_cfg 144.0 / 10.9 ps at SS. Sign-off's clocks check: port registers at most 29.3 ps from the mean (limit 62.5); clock slew at TT at most 46.8 ps (limit 60) | release 1.0 final database with sign-off's extracted wires (the report equals runs/rel-5_trunk_final.txt), `signoff run` (clocks) |
-| Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +659.5 ps (SS, port 2), hold at least +133.8 ps (FF, shared) | release 1.0 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
-| Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 71.5 ps at SS, 31.1 ps at FF on extracted wires | release 1.0 final database, `scripts/clock_checks.tcl` |
-| Static IR drop per rail | at most 3% | 2.04% (12.8 mV) on VDD, 1.70% on VSS, 42.23 mW at SS on the workload (estimates: the SRAMs' views are typical only) | release 1.0, `signoff run` (ir, power) |
-| DRC, LVS | clean | met: LVS 0 shorts, 0 opens, every n-well tapped; sign-off's DRC 0 judged markers on its own draw (141 of 703 windows) and, in rel-5, on two more draws (`--seed 2` and `--seed 3`, `--only drc` with their own `--out`, 0 judged markers each) of a GDS whose records equal release 1.0's but for their dates; routing 0 opens, 0 shorts, 0 router violations. rel-3 had 16,365 untapped n-wells (C10) and 2 M6.W.3 markers (C13) | release 1.0, `signoff run`; rel-5, the two seed draws |
-| Slew and capacitance on extracted wires | Liberty limits (0.32 ns) | met: 0 pins over at every corner in both modes (worst 0.2815 ns at SS), capacitance within its limits, no port without a buffer. rel-4 had 31 pins at SS over the limit (design review C16) | release 1.0, `signoff run` (electrical) |
+| clk_core period, setup and hold | 1.25 ns; slack not negative | met: sign-off setup +29.4 ps at SS (+214.3 at TT, +302.2 at FF), hold +5.96 ps at FF, func mode; shift mode setup at least +144.0 ps (`scan_en` at SS), hold +5.96 ps at FF; the ECO stages made 6 slew swaps and put in 3 delay cells and 63 slew buffers. rel-3 missed setup by 25.94 ps (design review C11) | rel-8, `signoff run` |
+| Accepted descriptors per 1,000 cycles | at least 995 | 999 | rel-8 and ci-7, `signoff run` (bench, workload) |
+| Issued descriptors per 1,000 cycles, one port | at least 495 | 500 | rel-8 and ci-7, `signoff run` (bench, workload) |
+| Descriptor in to first beat | at most 10 cycles | 8 | rel-8 and ci-7, `signoff run` (bench, workload and stop_wake) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 of 30 and 19 of 20 before the tests for mutants 17 and 91 of the new start searches) | rel-8 and ci-7, `signoff run` (mutants); CI runs the same check |
+| Line and branch coverage | 90% from RTL freeze | 99.5% of lines (1,025 of 1,030), 99.4% of branches (514 of 517) | rel-8 and ci-7, `signoff run` (coverage); CI runs the same check |
+| Cells | about 52,000 (the size check allows 78,000) | missed: 138,311 at synthesis (118,874 without ABC's buffers), 21,851 flops, 287 clock gates, by unit in the plan's Size section; sign-off's size check counts 118,870 on the final netlist, buffers and ties aside; listed in `signoff/pending` | rel-8, synthesis and `signoff run` (size) |
+| SLVT share of cells | at most 32% | 9.3% of cells (12,609 of 135,149; 8.4% of area), SLVT clock cells included | rel-8 final database, `scripts/clock_checks.tcl` |
+| clk_core flops behind a regional gate | at least 85% | 85.4% (18,533 of 21,714); release 1.0's RTL had 86.9% (18,473 of 21,248) | rel-8 final database, `scripts/trunk_report.tcl` |
+| Utilization over the L at the start | 54% (the floorplan check allows 1.5 points either way) | missed: 56.4% (24,467 of the L core's 43,374 um2), port tiles 52.8 to 54.5%, shared region 62.3%, listed in `signoff/pending`; the outline is the limits' die area goal, so the tiles cannot grow. 59.5% over the L after routing (shared region 64.1%). Release 1.0's RTL read 54.1% (place-4) | rel-7a (the same placement as rel-8) at the start, rel-8 final database, place-4; `scripts/check_floorplan.tcl` |
+| Insertion delay, skew per clock | 350 ps, 80 ps | met: clk_core 319.6 / 74.7 ps at SS and 219.5 / 55.3 ps at FF on extracted wires, gates at 138.1 to 152.7 ps at SS (the clock nets above the leaves on M6 and M7, design review C12). clk_ptp 139.2 / 7.7, clk_cfg 143.2 / 9.6 ps at SS. Sign-off's clocks check: port registers at most 28.3 ps from the mean (limit 62.5); clock slew at TT at most 52.0 ps (limit 60) | rel-8 final database with sign-off's extracted wires, `scripts/trunk_report.tcl` and `signoff run` (clocks) |
+| Regional gate enables with the propagated clock | closed | closed at every gate on extracted wires: setup at least +753.8 ps (SS, port 1), hold at least +141.2 ps (FF, port 4) | rel-8 final database, `scripts/clock_checks.tcl` with sign-off's SPEF |
+| Time-bus bit-to-bit skew at the first synchronizer | at most 500 ps | 87.7 ps at SS, 39.1 ps at FF on extracted wires | rel-8 final database, `scripts/clock_checks.tcl` |
+| Static IR drop per rail | at most 3% | 2.03% (12.8 mV) on VDD, 1.69% (10.7 mV) on VSS, 39.91 mW at SS on the workload (estimates: the SRAMs' views are typical only) | rel-8, `signoff run` (ir, power) |
+| DRC, LVS | clean | met: LVS 0 shorts, 0 opens, every n-well tapped; sign-off's DRC 0 judged markers on its own draw (141 of 703 windows); routing 0 opens, 0 shorts, 0 router violations. rel-3 had 16,365 untapped n-wells (C10) and 2 M6.W.3 markers (C13) | rel-8, `signoff run` |
+| Slew and capacitance on extracted wires | Liberty limits (0.32 ns) | met: 0 pins over at every corner in both modes (worst 0.293 ns at SS), capacitance within its limits (worst 17.5 of 23.0 fF at FF), no port without a buffer. rel-4 had 31 pins at SS over the limit (design review C16), and rel-7 88 at FF (runs/rel-8.rst) | rel-8, `signoff run` (electrical) |
 
 ## Test command
 
@@ -105,7 +108,8 @@ built, and `make views-update` copies a new build there. `make views-test` reads
 and each model back into a small top and times one path through each interface, and
 `make views-selftest` shows it failing on bad views (both run in CI on the committed
 views). `make signoff` builds the views and runs the read-back test. The committed views
-are rel-5's; rel-6 and release 1.0 built each of them again byte for byte. doc/integration.rst
+are rel-8's, and its sign-off's `rebuilt` check passed on them; its LEF is release 1.0's
+byte for byte, since outline and pins are unchanged. doc/integration.rst
 tells chip integration how to place, clock, power and verify the block.
 
 ## Tools
@@ -132,10 +136,11 @@ Only `signoff run` results that end in SIGNOFF PASS count as signed off.
 
 ## Status
 
-This commit is not signed off. Release 1.0, commit 4ccdd43, is: `make signoff
-SIGNOFF_ARGS=--release THREADS=14` of it, from a clean checkout and an empty build folder in
-one uninterrupted run, ended in SIGNOFF PASS with `signoff/pending` empty, and our own
-checks passed (runs/release-1.0.rst).
+This commit is not signed off: rel-8's sign-off is SIGNOFF OPEN on the cell count alone.
+Release 1.0, commit 4ccdd43, is signed off: `make signoff SIGNOFF_ARGS=--release
+THREADS=14` of it, from a clean checkout and an empty build folder in one uninterrupted run,
+ended in SIGNOFF PASS with `signoff/pending` empty, and our own checks passed
+(runs/release-1.0.rst).
 
 Since release 1.0 the RTL mends seven faults that its ports showed, each with a test that
 fails on release 1.0's RTL and passes now (tests/README.rst):
@@ -159,15 +164,16 @@ them as it judges the functional ones. The limits hold the specification's estim
 52,000 cells, and the floorplan check holds the start to 54% in both directions. The design
 misses both (below).
 
-These changes go through one new layout, run rel-7 (runs/rel-7.rst), a clean checkout of
-91c3f53 through the whole flow. It reached the GDS with setup +25.68 ps and hold +5.99 ps
-on the flow's own report, but with 88 pins over the slew limit after the ECO route. Its
-`signoff run` (before the views were built) passed slack in both modes at every corner,
-LVS, DRC and 20 more checks, and failed on slew (40 pins over at SS), on the shift
-constraints as they stood then (mended since), on the record and on the missing views. The layout, timing, clock and power
-figures in the table above are therefore release 1.0's, on the RTL of 4ccdd43, and the
-committed views and picture are release 1.0's. The flow's ECO stages are part of every
-run, so no ECO script or patch is tied to release 1.0's database.
+These changes went through a new layout. rel-7 (runs/rel-7.rst), a clean checkout of
+91c3f53 through the whole flow, passed sign-off's timing in both modes at every corner but
+left 88 pins over the slew limit at FF. All of them lay on two nets that the ECO route's
+own `repair_design` had made, which had no extracted wire when the stage judged slew. The
+ECO route now splits such nets by location (d6c40aa). rel-8 (runs/rel-8.rst) is rel-7's
+run continued from the ECO route with that change, on a placement that synthesis and
+placement gave again hash for hash. It reached the GDS with 0 pins over the slew limit, and
+its `signoff run --record`, with the views built, ended in SIGNOFF OPEN with 28 checks
+passing and only `size` open. The flow's ECO stages are part of every run, so no ECO script
+or patch is tied to one database.
 
 Open:
 
@@ -177,7 +183,9 @@ Open:
 - The start misses 54%: the mended RTL reads 56.4% over the L at the start (rel-7a), 62.3%
   in the shared region, since the outline is the limits' die area goal and cannot grow
   with the cells (`signoff/pending`, the plan's Measured outline section).
-- The current RTL is not yet laid out through sign-off (rel-7, above).
+- No release run has been made of the current RTL: `--release` refuses an open item, so
+  the cell count keeps this commit from SIGNOFF PASS. rel-8 ran in rel-7's build folder,
+  not from an empty one.
 - There is no timing model of the shift mode; the shift mode is timed only on the block's
   own database (views/README.rst).
 - 2,859 synthesized cells drive no flop, SRAM or port: nodes that the RTL's `keep` holds
