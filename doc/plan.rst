@@ -415,6 +415,11 @@ That gives 17,200 gated of 20,000, or 86%. The ungated set may grow to
 tracking has about 200 flops of room. A 40-bit time kept per port costs 320
 flops, which is why this budget is watched at every synthesis.
 
+The layout of the current RTL (run rel-8) has 18,533 of its 21,714 clk_core
+registers behind a regional gate, 85.4%, by ``scripts/trunk_report.tcl`` on
+the final database. Release 1.0's RTL had 18,473 of 21,248 (86.9%), so the
+mends added 406 ungated registers and 60 gated ones.
+
 Floorplan
 ---------
 
