@@ -11,19 +11,22 @@ north edge. What is seen at the ports and registers is specified in
 *Moldingplane-EQS interface*, and the floorplan and clocking in
 *Moldingplane-EQS plan*.
 
-Every figure below comes from run rel-5 (``make signoff`` of b170aa5 from a
-clean checkout and an empty build folder; runs/rel-5.rst), its final database
-``6_final.odb``, its sign-off outputs and our own checks on them, unless a
-line names another run. The SRAMs have only a typical timing view and an
-abstract layout, so timing through them, and the power and IR figures that
-include them, are estimates.
+Every figure below comes from run rel-8 (runs/rel-8.rst), unless a line names
+another run. rel-8 is the layout of the current RTL by the flow of d6c40aa:
+``make gds THREADS=14`` and ``make views`` in rel-7's build folder, then
+``make signoff``, which runs ``signoff run`` in both modes at every corner and
+our own checks. The figures are taken from its final database
+``6_final.odb``, its views, its sign-off outputs and our own checks on them.
+The SRAMs have only a typical timing view and an abstract layout, so timing
+through them, and the power and IR figures that include them, are estimates.
 
 Release 1.0 is commit 4ccdd43 (runs/release-1.0.rst): ``make signoff
 SIGNOFF_ARGS=--release`` of it from a clean checkout and an empty build folder,
 in one uninterrupted run, ended in SIGNOFF PASS with nothing pending. It
-repeated rel-5: every figure that the flow prints, the same views byte for
-byte, the same final netlist, and a GDS that differs from rel-5's only in its
-date records. So the figures below, taken from rel-5, are release 1.0's.
+repeated rel-5 (runs/rel-5.rst): every figure that the flow prints, the same
+views byte for byte, the same final netlist, and a GDS that differs from
+rel-5's only in its date records. Release 1.0's figures are those of rel-5 on
+the RTL of 4ccdd43. The figures below are rel-8's, on the current RTL.
 
 Outline
 -------
@@ -41,7 +44,7 @@ Clocks
 ===========  ==========  =========================  ========================  ======================
 Port         Frequency   Source                     Pin (north edge, M5)      Registers
 ===========  ==========  =========================  ========================  ======================
-clk_core     800 MHz     chip clock root            x = 140.796 um            21,248 flops, 10 SRAMs
+clk_core     800 MHz     chip clock root            x = 140.796 um            21,714 flops, 10 SRAMs
 clk_ptp      125 MHz     time-sync unit             x = 60.444 um             44 flops
 clk_cfg      100 MHz     management processor       x = 2.652 um              93 flops
 ===========  ==========  =========================  ========================  ======================
@@ -57,33 +60,33 @@ Insertion delay
 
 The first table gives the mean clock arrival at the block's port registers
 (the registers that the port budgets name), counted from the clock pin, as
-sign-off's clocks check measured it in rel-5 on its own extraction of each
+sign-off's clocks check measured it in rel-8 on its own extraction of each
 corner, with the project's derates. The port budgets below count from these
 means.
 
 =========  ==================  ==================  ==================  ========================
 Clock      SS (0.63 V, 100 C)  TT                  FF                  Port registers
 =========  ==================  ==================  ==================  ========================
-clk_core   255.7 ps            202.2 ps            174.1 ps            4,883
-clk_ptp    125.6 ps            91.3 ps             73.4 ps             40
-clk_cfg    127.4 ps            93.8 ps             76.1 ps             88
+clk_core   256.0 ps            202.3 ps            174.2 ps            4,886
+clk_ptp    126.0 ps            91.4 ps             73.3 ps             40
+clk_cfg    127.3 ps            93.8 ps             76.2 ps             88
 =========  ==================  ==================  ==================  ========================
 
-No port register is more than 29.3 ps from its clock's mean at SS (the limit
-is 62.5 ps), and the clock slew at TT is at most 46.8 ps.
+No port register is more than 28.3 ps from its clock's mean at SS (the limit
+is 62.5 ps), and the clock slew at TT is at most 52.0 ps (the limit is 60 ps).
 
-The trunk report (``views/eqs_trunk.txt``, and runs/rel-5_trunk_final.txt on
-sign-off's extraction) gives every clk_core register's arrival by region,
-with the 5% late derate: at SS the regional gates arrive at 140.5 to 157.5 ps
-and the registers at 245.4 to 322.1 ps (means 264.1 ps in port 0 to 292.3 ps
-in the shared region), 76.7 ps of skew; at FF 221.9 ps of insertion and
-56.6 ps of skew. clk_ptp has 138.9 ps of insertion and 8.2 ps of skew at SS,
-clk_cfg 144.0 and 10.9 ps. All three clocks meet the specification's 350 ps
-of insertion and 80 ps of skew at SS and FF.
+The trunk report (``views/eqs_trunk.txt``, which our own checks gave again
+figure for figure on sign-off's extraction) gives every clk_core register's
+arrival by region, with the 5% late derate: at SS the regional gates arrive at
+138.1 (port 0) to 152.7 ps (port 2) and the registers at 244.9 to 319.6 ps
+(means 262.0 ps in port 0 to 291.6 ps in the shared region), 74.7 ps of skew;
+at FF 219.5 ps of insertion and 55.3 ps of skew. clk_ptp has 139.2 ps of
+insertion and 7.7 ps of skew at SS, clk_cfg 143.2 and 9.6 ps. All three clocks
+meet the specification's 350 ps of insertion and 80 ps of skew at SS and FF.
 
 For chip-level balancing, the chip should clock the packet buffer's link
-registers at the block's mean clk_core arrival at its port registers (255.7 ps
-at SS, 202.2 ps at TT and 174.1 ps at FF after the pin), because the port
+registers at the block's mean clk_core arrival at its port registers (256.0 ps
+at SS, 202.3 ps at TT and 174.2 ps at FF after the pin), because the port
 budgets count from that mean. The Liberty views carry the clock ports'
 insertion delays for a chip-level tree.
 
@@ -167,14 +170,15 @@ Time bus and register port
 
 ``ptp_time`` is a 40-bit Gray count of 8 ns ticks that the time-sync unit
 launches on clk_ptp and that advances by one at most per clk_ptp edge (see
-"Time" in the interface document). The block captures it in clk_ptp within
-the 3.6 ns budget, so the bus's own skew at the pins only has to fit that
-budget. The specification's limit of 500 ps of bit-to-bit skew applies at the
-first clk_core synchronizer, inside the block (71.5 ps at SS and 31.1 ps at
-FF in rel-5, ``scripts/clock_checks.tcl`` on sign-off's extraction). The block's view of time lags the time-sync unit's count by
-about 18 ns, a little over two ticks, and the lag is the same for every port
-and schedule. Where gates must line up with the network's time more closely,
-software can move ``LIST_BASE_*`` and ``SCHED_BASE_*`` two ticks earlier.
+"Time" in the interface document). The block captures it in clk_ptp within the
+3.6 ns budget, so the bus's own skew at the pins only has to fit that budget.
+The specification's limit of 500 ps of bit-to-bit skew applies at the first
+clk_core synchronizer, inside the block (87.7 ps at SS and 39.1 ps at FF in
+rel-8, ``scripts/clock_checks.tcl`` on sign-off's extraction). The block's view
+of time lags the time-sync unit's count by about 18 ns, a little over two
+ticks, and the lag is the same for every port and schedule. Where gates must
+line up with the network's time more closely, software can move ``LIST_BASE_*``
+and ``SCHED_BASE_*`` two ticks earlier.
 
 The register port is a four-phase request and acknowledge on clk_cfg,
 specified under "Register port" and "Registers" in the interface document. The
@@ -201,7 +205,8 @@ the packet buffer's port order, with the centres of its pins along the edge.
 Within a group the pins run in the order listed and a bus in index order, at
 0.96 um on the notch edges and 0.672 um on the west and north edges.
 ``doc/pin_map.txt`` lists every pin with its coordinates and is generated by
-``scripts/pin_map.tcl`` from rel-5's final database.
+``scripts/pin_map.tcl`` from rel-8's final database, which has every pin where
+release 1.0 has it.
 
 ==================  =================================================  =====  ==================  ==============================
 Group               Pins                                               Layer  Edge                Centres along the edge (um)
@@ -247,8 +252,8 @@ vertical notch edge.
 Every pin is centred on a routing track of its layer (design review C7),
 and the block goes on the top's 48 nm grid. ``make views-route``, described
 in ``views/README.rst``, places the LEF in a small top and routes to every
-pin from the die edges; it was run on the abstract of an earlier run, not on
-rel-5's (whose LEF equals rel-4's).
+pin from the die edges. On rel-8's abstract it left the block at (34.560,
+34.560) um and reached all 528 pins with no violation.
 
 Power
 -----
@@ -282,9 +287,9 @@ points off the database for the sign-off configuration (signoff/eqs.toml,
 The specification's IR budget is 3% of 0.63 V, 18.9 mV per rail, static, at
 SS, counted from the feed points. It takes the workload's power plus 2 mW for
 each 256x64 SRAM and 1 mW for each other SRAM, 18 mW for the ten. Sign-off's
-power check gives 42.23 mW at SS on the testbench's workload, and its IR check
-a worst drop of 12.8 mV (2.04%) on VDD and 10.7 mV (1.70%) on VSS, both at the
-list memory's SRAM in the shared region (rel-5). Because the SRAMs' power is
+power check gives 39.91 mW at SS on the testbench's workload, and its IR check
+a worst drop of 12.8 mV (2.03%) on VDD and 10.7 mV (1.69%) on VSS, both at the
+list memory's SRAM in the shared region (rel-8). Because the SRAMs' power is
 assumed, these are estimates.
 The block is one level and keeps the whole 3% for itself, so the chip's own
 drop down to the feed points adds to it and must come out of the chip's share
@@ -310,22 +315,22 @@ Scan
 Chain        Clock      Region                    Flops   Ports
 ===========  =========  ========================  ======  ========================================
 0 to 7       clk_core   port 0 to 7, one each     1,913   ``scan_in[p]``, ``scan_out[p]``
-8 and 9      clk_core   shared                    2,971   ``scan_in[8]``, ``[9]``, ``scan_out[8]``, ``[9]``
+8 and 9      clk_core   shared                    3,204   ``scan_in[8]``, ``[9]``, ``scan_out[8]``, ``[9]``
 10           clk_ptp    time capture              42      ``scan_in[10]``, ``scan_out[10]``
 11           clk_cfg    register-port front end   91      ``scan_in[11]``, ``scan_out[11]``
 ===========  =========  ========================  ======  ========================================
 
 The chains are stitched by location after placement (``flow/scan_stitch.tcl``)
-and hold all 21,379 scan flops. The six reset synchronizer flops keep an
+and hold all 21,845 scan flops. The six reset synchronizer flops keep an
 asynchronous clear and are on no chain, and no chain ends on a synchronizer's
 first stage. The scan flops have an inverted output only, so every flop
 inverts what it shifts, and a chain inverts as a whole when it holds an odd
-number of flops and inverters. By their flop counts alone, chains 0 to 9 and
-11 invert and chain 10 does not; the inverters on rel-5's chains were not
-counted here. The test program should take each chain's parity from the final
-netlist as ``scripts/scan_shift.sh`` does, because repair may put inverters on
-a chain. That script, run on rel-5's final database within ``make signoff``,
-shifted 11,884 bits intact through each of the twelve chains.
+number of flops and inverters. rel-8's chains hold no inverter, so chains 0
+to 7 and 11 invert and chains 8, 9 and 10 do not. The test program should
+take each chain's parity from the final netlist as ``scripts/scan_shift.sh``
+does, because repair may put inverters on a chain. That script, run on rel-8's
+final database within ``make signoff``, shifted 12,816 bits intact through
+each of the twelve chains.
 
 Shift mode is constrained by ``constraints/shift.sdc``: all three clocks at 100
 MHz, the resets released, and the scan ports at 5 ns from the mean arrival of
@@ -337,12 +342,22 @@ clk_core instead, ``test_mode`` at 5 ns and ``scan_en`` at 0.2 ns, because
 ``scan_en`` also reaches the clk_ptp and clk_cfg chains, where its crossing is
 bounded to 1.25 ns like every other. Both inputs of every scan flop are timed.
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
-the 268 inferred clock gates through a buffer tree (510 leaf and 26 branch
+the 278 inferred clock gates through a buffer tree (520 leaf and 26 branch
 buffers). ``test_mode`` and ``scan_en`` each turn the nine regional clock gates
 on. The block has no constraints for capture cycles (``scan_en`` low with
 ``test_mode`` high), which are not one of its modes. Sign-off's timing met
-setup and hold in shift mode at every corner in rel-5 (setup at least +970.9
-ps, hold at least +7.39 ps).
+setup and hold in shift mode at every corner in rel-8:
+
+======  ===================================================  ================
+Corner  Least setup slack                                    Least hold slack
+======  ===================================================  ================
+SS      +144.0 ps, ``scan_en`` to a clk_cfg flop's SE pin    +29.3 ps
+TT      +369.7 ps, the same path                             +21.3 ps
+FF      +491.5 ps, the same path                             +5.96 ps
+======  ===================================================  ================
+
+The least hold slack at FF ends at the stream table's SRAM, so it is an
+estimate.
 
 Hand-off views
 --------------
@@ -392,7 +407,7 @@ Item                         State                                              
 ===========================  ==============================================================  ===========
 shift-mode timing model      none: the views model the func mode only, and shift mode is     \-
                              timed on the block's own database
-cells that drive nothing     1,974 synthesized cells that the RTL's ``keep`` holds drive     synthesis
+cells that drive nothing     2,859 synthesized cells that the RTL's ``keep`` holds drive     rel-8
                              no flop, SRAM or port; they stay in the layout
                              (*Moldingplane-EQS plan*, Size)
 SRAM views                   typical timing only and an abstract layout: timing through      release 1.0
