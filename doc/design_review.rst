@@ -449,6 +449,13 @@ shows its fix. Runs are recorded in runs/.
        the limit (272 ps): on rel-4's routed database (trial t4b) 1,694
        loads on 37 nets (26 more pins were drivers' outputs) got 37 buffers,
        among them every net over the limit in rel-4 and rel-4b.
+       The nets that ``repair_design`` itself makes have no extracted wire
+       when the stage judges slew: in rel-7 two long-wire repeaters were left
+       with 101 and 70 loads, and routed, their loads were every pin over the
+       limit at sign-off (88 at FF, up to 0.42 ns). Each such net with more
+       than 24 loads now has its loads split by location into groups of at
+       most 24, each on a buffer of its own.
      - rel-5: 38 slew buffers in the ECO route, 0 pins over the slew limit at
-       every corner in both modes at sign-off (worst 0.2815 ns at SS)
+       every corner in both modes at sign-off (worst 0.2815 ns at SS). rel-8:
+       16 split and 47 slew buffers, 0 pins over (worst 0.293 ns at SS)
        (closed)

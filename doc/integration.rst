@@ -394,13 +394,16 @@ Liberty models. The models carry no on-chip variation derate.
 Open items
 ----------
 
-Release 1.0's ``signoff run --release`` passed 30 checks in both modes at
-every corner: timing (setup +32.1 ps at SS, hold +7.39 ps at FF), clocks,
-electrical (no pin over the slew or capacitance limits), LVS, DRC on
-sign-off's draw, routing, parasitics, power, IR, ``rebuilt`` (the committed
-views equal the ones built), ``record`` and ``faults`` among them: SIGNOFF
-PASS, with nothing pending and none waived; our own checks passed on its
-database. What remains is listed below; none of it is a sign-off miss.
+rel-8's ``signoff run --record`` passed 28 checks in both modes at every
+corner: timing (setup +29.4 ps at SS, hold +5.96 ps at FF), clocks,
+electrical (no pin over the slew or capacitance limits, worst slew 0.293 ns
+at SS), LVS, DRC on sign-off's draw, routing, parasitics, power, IR,
+``rebuilt`` (the committed views equal the ones built) and ``faults`` among
+them. It ended in SIGNOFF OPEN, with ``size`` open: 118,870 cells against
+the 78,000 that the check allows, a miss listed in ``signoff/pending``. Our
+own checks, the views' read-back test and the clock checks' self-test passed.
+Release 1.0 (4ccdd43), on the RTL before the mends, is the signed-off
+design. What remains is listed below.
 
 ===========================  ==============================================================  ===========
 Item                         State                                                           Run
@@ -410,6 +413,12 @@ shift-mode timing model      none: the views model the func mode only, and shift
 cells that drive nothing     2,859 synthesized cells that the RTL's ``keep`` holds drive     rel-8
                              no flop, SRAM or port; they stay in the layout
                              (*Moldingplane-EQS plan*, Size)
-SRAM views                   typical timing only and an abstract layout: timing through      release 1.0
+SRAM views                   typical timing only and an abstract layout: timing through      rel-8
                              the SRAMs, power and IR drop are estimates
+cell count                   138,311 cells at synthesis against the specification's          rel-8
+                             estimate of 52,000; open at sign-off (*Moldingplane-EQS plan*,
+                             Size)
+start utilization            56.4% over the L at the start against 54%; the outline is the   rel-7a
+                             limits' die area goal (*Moldingplane-EQS plan*, Measured
+                             outline)
 ===========================  ==============================================================  ===========
