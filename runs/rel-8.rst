@@ -138,6 +138,21 @@ Own checks
 
 The views' read-back test (``make views-test``) passed at SS, TT and FF.
 
+Record compared
+---------------
+
+A second ``signoff run signoff/eqs.toml -D flow=build/flow`` on the same
+build, with the record of the first run committed and an ``--out`` folder of
+its own, compared the figures: ``record`` passed 18 of 18, and the verdict was
+SIGNOFF OPEN with 29 checks passing and only ``size`` open.
+
+CI (ci-8)
+---------
+
+``.ci/run`` in a clean checkout of a2722ae with an empty HOME: passed in 35
+minutes, with bench 17 of 17, coverage, mutants, the CI checks in both modes,
+``signoff run --early`` and the self-tests.
+
 Open at this record
 -------------------
 
