@@ -193,8 +193,9 @@ ticks ("Start promise" in the interface document). Software sets
 ``EGRESS_LATENCY`` to the longest time from taking a first beat to the first
 preamble byte on the wire, rounded up to whole ticks (a path of 60 ns needs
 8). The packet buffer may drive ``tx_ready`` from a register. Holding
-``drop_ready`` low stops the descriptor input for every port once a drop is
-due, so the buffer's free path should keep it high.
+``drop_ready`` low stops the descriptor input for every port once seven
+descriptors could need the drop link, as "Drop return link" in the interface
+document gives it, so the buffer's free path should keep it high.
 
 Pin map
 -------
